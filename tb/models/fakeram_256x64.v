@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x64.v: behavioural single-port SRAM for RTL simulation
+// -----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] memory [0:255];
+
+  // Read data is undefined after a cycle without an access, as in the macro's own view
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 64'hxxxx_xxxx_xxxx_xxxx;
+    end
+  end
+
+endmodule
