@@ -444,18 +444,27 @@ is set and column 132 reads column 131.
 9.2 Rows
 --------
 
-The rows of one output row are common to all active slices, so the union row
-span Rmax - Rmin + 1 over every active slice and both eyes must be at most 32.
+The rows of one output row are common to all active slices. Rows are exact
+while the union row span Rmax - Rlo + 1 over every active slice and both eyes
+is at most 32, because Rhi then equals Rmax. The envelope asks for two rows
+less, a span of at most 30, so that two slots stay free for the new rows of the
+next output row while the current one is read. At a span of 32 every slot is
+held by the current output row, the fetch engine can fetch the next output
+row's first new row only after every slice has switched to it, and the slowest
+slice waits for that fetch on every strip row. The throughput model gives 0.49
+pairs per cycle there and 0.61 at a span of 30 (scale 1.22, disparity 8, 40
+cycles of fabric latency).
+
 For a layer at scale s rolled by the angle theta, v changes by ``s * |sin
 theta|`` per output column across the 96N columns of a band, and the second tap
 and the fraction add two rows.
 
 .. code-block:: text
 
-   96 * N * s * |sin theta| + 2 <= 32
+   96 * N * s * |sin theta| + 2 <= 30
 
-With six slices this is ``576 * s * |sin theta| + 2 <= 32``, a roll of at most
-2.98 degrees at scale 1 and 2.39 degrees at scale 1.25. A vertical offset
+With six slices this is ``576 * s * |sin theta| + 2 <= 30``, a roll of at most
+2.79 degrees at scale 1 and 2.23 degrees at scale 1.25. A vertical offset
 between the eyes adds to the span. Rmin must also not decrease from one output
 row to the next within a band, because Rlo never does.
 

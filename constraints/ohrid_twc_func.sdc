@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------------------
+# ohrid_twc_func.sdc: functional-mode constraints of the top level
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 888   [get_ports clk_core]
+create_clock -name clk_apb  -period 10000 [get_ports clk_apb]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Scan shift is off in this mode: clock gates pass only their enable, scan flops
+# take their functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM model has only a typical view, so it takes twice the derate wherever
+# it is read as a cell of this level.
+foreach sram [get_lib_cells -quiet */fakeram_256x64] {
+  set_timing_derate -early 0.90 -cell_delay $sram
+  set_timing_derate -late  1.10 -cell_delay $sram
+}
+
+# ------------------------------------------------------------------------------
+# clk_core ports
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers once the tree
+# is built, so the neighbours must see their clock at that same arrival.
+set core_reference [at_mean_arrival clk_core]
+
+# AXI4 read master
+set axi_inputs  [get_ports {axi_arready axi_rvalid axi_rid axi_rdata[*] axi_rresp[*] axi_rlast}]
+set axi_outputs [get_ports {axi_arvalid axi_arid axi_araddr[*] axi_arlen[*] axi_rready}]
+set_input_delay  {*}$core_reference -max 400 $axi_inputs
+set_input_delay  {*}$core_reference -min 0   $axi_inputs
+set_output_delay {*}$core_reference -max 400 $axi_outputs
+set_output_delay {*}$core_reference -min 0   $axi_outputs
+
+# AXI4-Stream master
+set stream_inputs  [get_ports axis_tready]
+set stream_outputs [get_ports {axis_tvalid axis_tdata[*] axis_tkeep[*] axis_tuser[*]}]
+set_input_delay  {*}$core_reference -max 320 $stream_inputs
+set_input_delay  {*}$core_reference -min 0   $stream_inputs
+set_output_delay {*}$core_reference -max 320 $stream_outputs
+set_output_delay {*}$core_reference -min 0   $stream_outputs
+
+# ------------------------------------------------------------------------------
+# clk_apb ports
+# ------------------------------------------------------------------------------
+
+set apb_reference [at_mean_arrival clk_apb]
+
+# APB3 slave and interrupt
+set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay  {*}$apb_reference -max 5000 $apb_inputs
+set_input_delay  {*}$apb_reference -min 0    $apb_inputs
+set_output_delay {*}$apb_reference -max 5000 $apb_outputs
+set_output_delay {*}$apb_reference -min 0    $apb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Chains of the slices and the top's core logic come first, the clk_apb chain
+# is the last bit. With scan_en low the ports still reach the slices' scan
+# pins, so they get the shift mode's share of the period (30%): 266 ps on
+# clk_core, 3 ns on clk_apb.
+set chain_count [llength [get_ports scan_in*]]
+set apb_chain   [expr {$chain_count - 1}]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core_reference -max 266  $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0    $core_scan_inputs
+set_output_delay {*}$core_reference -max 266  $core_scan_outputs
+set_output_delay {*}$core_reference -min 0    $core_scan_outputs
+set_input_delay  {*}$apb_reference  -max 3000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay  {*}$apb_reference  -min 0    [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_reference  -max 3000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_reference  -min 0    [get_ports "scan_out\[$apb_chain\]"]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously and reach only the reset synchronizers
+# and the port-enable flops, whose clears act at once. One core period bounds
+# their spread, so that every port enable falls within the cycle of assertion.
+# Release is timed by the synchronizers, so the pins keep no hold check. The
+# zero input delays only name each reset's domain, the bound replaces them.
+set_input_delay {*}$core_reference 0 [get_ports rst_core_n]
+set_input_delay {*}$apb_reference  0 [get_ports rst_apb_n]
+set_max_delay -ignore_clock_latency 888 -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 888 -from [get_ports rst_apb_n]
+set_false_path -hold -from [get_ports rst_apb_n]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk_core and clk_apb
+# ------------------------------------------------------------------------------
+
+# Configuration and status cross by request and acknowledge with the data held
+# stable. The receiver samples the data at least two of its own clock edges after
+# the request toggles, so a bound of one core period (the shorter one) keeps
+# every data bit settled before it is taken. Hold is meaningless between the
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

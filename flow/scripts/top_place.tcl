@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------------------
+# top_place.tcl: placement, repair and placed timing of the top level
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $top_dir/4_scan.odb
+source $platform_dir/liberty_suppressions.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*} {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+puts "global placement done after [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Four clk_core chains on the ports after the slices', then the clk_apb chain
+source $::env(SCAN_INSERT)
+set chain_count [llength [get_ports scan_in*]]
+set first_top   [expr {$chain_count - 5}]
+set scan_chains {}
+for {set chain $first_top} {$chain < $chain_count - 1} {incr chain} {
+  lappend scan_chains [list clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+lappend scan_chains [list clk_apb "scan_in\[[expr {$chain_count - 1}]\]" "scan_out\[[expr {$chain_count - 1}]\]"]
+set scan_chain_file   $top_dir/scan_chains.txt
+set scan_sync_pattern *stage_first*
+scan_stitch
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every switching port gets a buffer, the chain ends included. buffer_ports
+# passes over an input under case analysis, so scan_en is released for it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 5
+detailed_placement
+check_placement -verbose
+puts "repair done after [expr {[clock seconds] - $start}] s"
+
+write_db $top_dir/5_place.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $top_dir/5_place.rpt
+set report [open $report_file w]
+
+# Worst setup at SS in functional mode, ideal clocks
+set_cmd_units -time ps
+puts $report "Placed timing at SS, functional mode, ideal clocks"
+puts $report [format "worst setup slack %8.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report [format "total negative slack %8.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "setup violations %d" [sta::endpoint_violation_count max]]
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 >> $report_file
+
+# Slice boundary paths: the fill bus into each slice, the pair and window
+# status out of it.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "twc_slice"} {
+    set index [lindex [regexp -all -inline {[0-9]+} [$inst getName]] end]
+    lappend slices [list $index [$inst getName]]
+  }
+}
+set report [open $report_file a]
+puts $report "\nSlice boundary paths (worst slack, ps)"
+puts $report [format "%-22s %10s %10s %10s %10s" slice fill_in coord_in pair_out window_out]
+proc worst {args} {
+  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+  if {![llength $paths]} { return "-" }
+  format "%.1f" [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+foreach entry [lsort -integer -index 0 $slices] {
+  set name [lindex $entry 1]
+  puts $report [format "%-22s %10s %10s %10s %10s" $name \
+    [worst -to [get_pins $name/fill_*]] [worst -to [get_pins $name/coord_*]] \
+    [worst -from [get_pins $name/pair_*]] [worst -from [get_pins $name/window_*]]]
+}
+close $report
+
+# Worst fill-bus path and worst path out of a pair repeater, in full
+foreach entry [lsort -integer -index 0 $slices] {
+  set name [lindex $entry 1]
+  report_checks -path_delay max -corner slow -to [get_pins $name/fill_data*] \
+    -fields {fanout cap} -digits 1 >> $report_file
+}
+set pair_registers [all_fanout -from [get_pins -quiet */pair_*] -endpoints_only -only_cells]
+report_checks -path_delay max -corner slow -from $pair_registers -group_path_count 3 \
+  -fields {fanout cap} -digits 1 >> $report_file
+
+# ------------------------------------------------------------------------------
+# Utilization per band
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set slice_boxes {}
+foreach entry $slices {
+  lappend slice_boxes [[$block findInst [lindex $entry 1]] getBBox]
+}
+set slice_top   [[lindex $slice_boxes 0] yMax]
+set west_edge   [[lindex $slice_boxes 0] xMin]
+set east_edge   [[lindex $slice_boxes end] xMax]
+set bands [list \
+  north_band  [list [$die xMin] $slice_top [$die xMax] [$die yMax]] \
+  west_column [list [$die xMin] [$die yMin] $west_edge $slice_top] \
+  east_band   [list $east_edge [$die yMin] [$die xMax] $slice_top]]
+set channel 0
+foreach left [lrange $slice_boxes 0 end-1] right [lrange $slice_boxes 1 end] {
+  lappend bands channel_$channel [list [$left xMax] [$die yMin] [$right xMin] $slice_top]
+  incr channel
+}
+
+proc overlap {a1 a2 b1 b2} { expr {max(0, min($a2, $b2) - max($a1, $b1))} }
+
+set report [open $report_file a]
+puts $report "\nUtilization per band (standard cells over row area)"
+puts $report [format "%-12s %8s %12s %12s %8s" band cells cell_um2 row_um2 percent]
+foreach {band box} $bands {
+  lassign $box x1 y1 x2 y2
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set row_area [expr {$row_area + double([overlap $x1 $x2 [$rbox xMin] [$rbox xMax]]) \
+      * [overlap $y1 $y2 [$rbox yMin] [$rbox yMax]]}]
+  }
+  set cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  puts $report [format "%-12s %8d %12.1f %12.1f %8.1f" $band $cells [expr {$cell_area / 1e6}] \
+    [expr {$row_area / 1e6}] [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]]
+}
+puts $report "\nRun time [expr {[clock seconds] - $start}] s"
+close $report

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# top.mk: top-level flow of ohrid_twc
+# ------------------------------------------------------------------------------
+
+REPO_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD          ?= $(REPO_ROOT)/build
+FLOW_HOME      ?= /opt/orfs/flow
+TOP_THREADS    ?= 4
+NUM_SLICES     ?= 6
+TOP_DIR        ?= $(BUILD)/ohrid_twc
+TOP_RTL        ?= $(REPO_ROOT)/rtl/*.sv
+# The slice's own module stays out: its Liberty view stands in for it, because
+# the frontend mishandles a black-boxed module that holds generate loops.
+TOP_RTL_FILES  := $(filter-out %/twc_slice.sv,$(sort $(wildcard $(TOP_RTL))))
+
+# Scan swap and stitching, shared with the slice
+SCAN_INSERT    ?= $(REPO_ROOT)/flow/scripts/scan_insert.tcl
+
+# Slice views: the hardened block's abstract and timing models
+SLICE_VIEWS    ?= $(BUILD)/twc_slice
+SLICE_LEF      ?= $(SLICE_VIEWS)/twc_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/twc_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/twc_slice_fast.lib
+
+# DFFHQx4 has no scan twin, and the platform's list is replaced on the command
+# line only.
+TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ENV = TOP_DIR=$(abspath $(TOP_DIR)) NUM_SLICES=$(NUM_SLICES) THREADS=$(TOP_THREADS) \
+          SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) \
+          SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+          PROJECT_DIR=$(REPO_ROOT) SCAN_INSERT=$(abspath $(SCAN_INSERT))
+TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+$(TOP_DIR)/1_synth.v: $(TOP_RTL_FILES) $(REPO_ROOT)/flow/ohrid_twc/config.mk $(SLICE_LEF) $(SLICE_LIB_SLOW)
+	mkdir -p $(TOP_DIR)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO_ROOT)/flow/ohrid_twc/config.mk \
+	  WORK_HOME=$(abspath $(TOP_DIR))/orfs PROJECT_DIR=$(REPO_ROOT) NUM_CORES=$(TOP_THREADS) \
+	  NUM_SLICES=$(NUM_SLICES) TOP_RTL="$(abspath $(TOP_RTL_FILES))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) synth
+	cp $(TOP_DIR)/orfs/results/asap7/ohrid_twc/base/1_2_yosys.v $@
+	cp $(TOP_DIR)/orfs/reports/asap7/ohrid_twc/base/synth_stat.txt $(TOP_DIR)/1_synth_stat.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan, power grid, scan and placement
+# ------------------------------------------------------------------------------
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn:       $(TOP_DIR)/3_pdn.odb
+top-scan:      $(TOP_DIR)/4_scan.odb
+top-place:     $(TOP_DIR)/5_place.odb
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(REPO_ROOT)/flow/scripts/top_setup.tcl $(REPO_ROOT)/flow/scripts/top_floorplan.tcl
+	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/2_floorplan.log; exit 1; }
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(REPO_ROOT)/flow/scripts/top_pdn.tcl
+	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_pdn.tcl > $(TOP_DIR)/3_pdn.log 2>&1 || { tail -40 $(TOP_DIR)/3_pdn.log; exit 1; }
+
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb $(REPO_ROOT)/flow/scripts/top_scan.tcl $(SCAN_INSERT)
+	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_scan.tcl > $(TOP_DIR)/4_scan.log 2>&1 || { tail -40 $(TOP_DIR)/4_scan.log; exit 1; }
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/4_scan.odb $(REPO_ROOT)/flow/scripts/top_place.tcl $(SCAN_INSERT) $(REPO_ROOT)/constraints/ohrid_twc_func.sdc
+	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_place.log; exit 1; }
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# ohrid_twc.toml: sign-off configuration of the top level
+# ------------------------------------------------------------------------------
+
+include = "signoff/ohrid_twc.limits.toml"
+design  = "designs/ohrid_twc.json"
+patience = 6
+
+[files]
+synth = "build/ohrid_twc/1_synth.v"
+odb   = "build/ohrid_twc/8_finish.odb"
+gds   = "build/ohrid_twc/8_finish.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ohrid_twc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ohrid_twc_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "twc_slice"
+lef  = "build/twc_slice/twc_slice.lef"
+gds  = "build/twc_slice/8_finish.gds"
+lib  = { slow = "build/twc_slice/twc_slice_SS.lib", typical = "build/twc_slice/twc_slice_TT.lib", fast = "build/twc_slice/twc_slice_FF.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

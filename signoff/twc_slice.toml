@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# twc_slice.toml: sign-off configuration of the slice partition
+# ------------------------------------------------------------------------------
+
+include = "signoff/twc_slice.limits.toml"
+design  = "designs/twc_slice.json"
+patience = 4
+
+[files]
+synth = "build/twc_slice/1_synth.v"
+odb   = "build/twc_slice/8_finish.odb"
+gds   = "build/twc_slice/8_finish.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/twc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/twc_slice_shift.sdc"]
+
+# Port budgets of the partition: every port is registered beside its pin, and the
+# slice takes at most 30% of the period, so the top keeps 70% (622 ps).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.622]
+output_ns = [0.0, 0.622]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+optional  = true
+
+# SRAM
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
