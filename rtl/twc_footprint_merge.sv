@@ -57,12 +57,16 @@ module twc_footprint_merge (
   logic [1:0][7:0][7:0] held_address;
   logic [1:0][7:0][1:0] held_slot;
   logic                 second_service;
+  logic                 serve_right_first;
 
-  // After a conflict the first eye's words are held, so the strip-row start
-  // must not clear them again in the pair's second cycle.
-  logic                 held_cleared;
+  // Held words are ignored at a strip-row start. After a conflict the first
+  // eye's words are held, so only the eye served second still ignores its
+  // words in the pair's second cycle, because they belong to an earlier strip
+  // row or to the time before a reset.
+  logic [1:0]           held_cleared;
 
-  assign held_cleared = map_first && !second_service;
+  assign held_cleared[0] = map_first && !(second_service && !serve_right_first);
+  assign held_cleared[1] = map_first && !(second_service && serve_right_first);
 
   // ---------------------------------------------------------------------------
   // Reuse, merge and conflict check
@@ -75,7 +79,7 @@ module twc_footprint_merge (
 
   for (genvar eye = 0; eye < 2; eye++) begin : g_reuse
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-      assign reuse[eye][bank] = !held_cleared
+      assign reuse[eye][bank] = !held_cleared[eye]
                               && held_valid[eye][bank]
                               && (held_address[eye][bank] == map_address[eye][bank]);
       assign read[eye][bank]  = map_need[eye][bank] && !reuse[eye][bank];
@@ -92,10 +96,8 @@ module twc_footprint_merge (
   // Eye order on a conflict
   // ---------------------------------------------------------------------------
 
-  // The base revision serves the left eye first. Only this signal and the two
-  // service masks below depend on the order.
-  logic serve_right_first;
-
+  // The base revision serves the left eye first. Only this signal, the held
+  // word clear and the two service masks below depend on the order.
   assign serve_right_first = 1'b0;
 
   // ---------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module twc_row_table (
   input  logic [11:0]       row_low,
   input  logic              row_retire,
   input  logic              row_retire_band_end,
+  input  logic              band_marker,
 
   // slots, bases in words (texel column / 2)
   output logic [31:0][10:0] slot_base,
@@ -39,9 +40,30 @@ module twc_row_table (
   // Row slots
   // ---------------------------------------------------------------------------
 
+  // The band ends when its strip_end row has read the banks and its end
+  // marker has arrived, whichever comes last. Beats of the band can arrive
+  // until the marker, so the slots are cleared only then.
+  logic band_retired;
+  logic band_marker_seen;
   logic band_end;
 
-  assign band_end = row_retire && row_retire_band_end;
+  assign band_end = (band_retired || (row_retire && row_retire_band_end))
+                 && (band_marker_seen || band_marker);
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      band_retired     <= 1'b0;
+      band_marker_seen <= 1'b0;
+    end else if (band_end) begin
+      band_retired     <= 1'b0;
+      band_marker_seen <= 1'b0;
+    end else begin
+      if (row_retire && row_retire_band_end)
+        band_retired <= 1'b1;
+      if (band_marker)
+        band_marker_seen <= 1'b1;
+    end
+  end
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot
 
@@ -138,6 +160,7 @@ module twc_row_table (
   always_ff @(posedge clk_core) begin
     if (reset_n) begin
       row_single_pending : assert (!(row_started && switch_pending));
+      band_single_marker : assert (!(band_marker && band_marker_seen));
       row_retire_open    : assert (!(row_retire && (rows_open == 2'd0)));
       row_open_limit     : assert (!(row_started && (rows_open == 2'd2) && !row_retire));
     end

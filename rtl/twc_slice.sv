@@ -19,6 +19,7 @@ module twc_slice (
   input  logic         fill_epoch,
   input  logic [8:0]   fill_column,
   input  logic [11:0]  fill_base,
+  input  logic         fill_band_end,
   input  logic [255:0] fill_data,
   output logic [11:0]  window_low_row,
   output logic         window_epoch,
@@ -63,6 +64,7 @@ module twc_slice (
   logic         fill_epoch_q;
   logic [8:0]   fill_column_q;
   logic [11:0]  fill_base_q;
+  logic         fill_band_end_q;
   logic [255:0] fill_data_q;
   logic         pair_credit_q;
   logic [12:0]  layer_width_q;
@@ -100,19 +102,23 @@ module twc_slice (
   );
 
   always_ff @(posedge fill_port_clock) begin
-    fill_select_q <= fill_select;
-    fill_first_q  <= fill_first;
-    fill_last_q   <= fill_last;
-    fill_row_q    <= fill_row;
-    fill_epoch_q  <= fill_epoch;
-    fill_column_q <= fill_column;
-    fill_base_q   <= fill_base;
-    fill_data_q   <= fill_data;
+    fill_select_q   <= fill_select;
+    fill_first_q    <= fill_first;
+    fill_last_q     <= fill_last;
+    fill_row_q      <= fill_row;
+    fill_epoch_q    <= fill_epoch;
+    fill_column_q   <= fill_column;
+    fill_base_q     <= fill_base;
+    fill_band_end_q <= fill_band_end;
+    fill_data_q     <= fill_data;
   end
 
+  // The band end marker carries no data and is never written.
   logic fill_beat;
+  logic band_marker;
 
-  assign fill_beat = fill_valid_q && fill_select_q;
+  assign fill_beat   = fill_valid_q && fill_select_q && !fill_band_end_q;
+  assign band_marker = fill_valid_q && fill_select_q && fill_band_end_q;
 
   // ---------------------------------------------------------------------------
   // Coordinate packets
@@ -166,6 +172,7 @@ module twc_slice (
     .packet_high      (packet[223:212]),
     .packet_epoch     (packet[224]),
     .packet_strip_end (packet[225]),
+    .band_marker      (band_marker),
     .rows_ready       (rows_ready),
     .pair_complete    (pair_complete),
     .room_ready       (room_ready),
@@ -401,6 +408,7 @@ module twc_slice (
     .row_low             (row_low),
     .row_retire          (row_retire),
     .row_retire_band_end (row_retire_band_end),
+    .band_marker         (band_marker),
     .slot_base           (slot_base),
     .slot_block          (slot_block),
     .slot_epoch          (slot_epoch),

@@ -14,6 +14,9 @@ module twc_strip_control (
   input  logic        packet_epoch,
   input  logic        packet_strip_end,
 
+  // band end marker of the fill bus
+  input  logic        band_marker,
+
   // pipeline state
   input  logic        rows_ready,
   input  logic        pair_complete,
@@ -50,12 +53,41 @@ module twc_strip_control (
   // stepper registers only with room in the pair buffer for it.
   logic       stepper_valid;
   logic       stepper_free;
+  logic       packet_allowed;
   logic [6:0] pixel;
 
   assign map_load     = stepper_valid && rows_ready && (!map_valid || pair_complete);
   assign stepper_free = !stepper_valid || map_load;
-  assign issue        = stepper_free && room_ready && (row_open || packet_ready);
+  assign issue        = stepper_free && room_ready && (row_open || (packet_ready && packet_allowed));
   assign row_start    = issue && !row_open;
+
+  // ---------------------------------------------------------------------------
+  // Band change
+  // ---------------------------------------------------------------------------
+
+  // After a strip_end row the next packet belongs to a new band, and it starts
+  // only once this band's end marker has arrived. Otherwise a slice that ends
+  // early would show the new epoch to the fetch gate while other slices still
+  // wait for rows of the old band.
+  logic band_waiting;
+  logic band_marker_seen;
+
+  assign packet_allowed = !band_waiting || band_marker_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      band_waiting     <= 1'b0;
+      band_marker_seen <= 1'b0;
+    end else begin
+      if (row_start)
+        band_waiting <= packet_strip_end;
+
+      if (row_start && band_waiting)
+        band_marker_seen <= 1'b0;
+      else if (band_marker)
+        band_marker_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin

@@ -656,14 +656,19 @@ module ohrid_twc_tb;
       longint        rate;
       longint        slowest;
       longint        window;
+      longint        band_rate;
+      longint        band_slowest;
 
       fabric_settings(32, 48, 0, 100, 0);
       display_settings(99, 0, 0, 0);
       power_on_reset();
       apb_write(REG_IRQ_ENABLE, 32'h7);
 
-      // Worst disparity inside the window envelope: d = 8 at scale 39/32
-      c = make_config(2048, 1024, 2 * NUM_SLICES, 48, 0);
+      // Worst disparity inside the window envelope: d = 8 at scale 39/32. One
+      // band of 160 output rows; the sustained rate is taken from output row 16
+      // on, after the window has filled, because a display band has thousands
+      // of rows and its start is paid once.
+      c = make_config(2048, 1024, NUM_SLICES, 160, 0);
       g = make_geometry(1.21875, 1.0, 8.0, 0.5, 100.3, 50.6);
       prepare_frame(c, g, "workload", stats);
       if (stats.overflow_rows != 0 || stats.max_width < 120)
@@ -676,20 +681,25 @@ module ohrid_twc_tb;
       wait_frame_done("workload");
       end_cycle = core_cycle;
 
-      slowest = 1000000;
+      slowest      = 1000000;
+      band_slowest = 1000000;
       for (int lane = 0; lane < NUM_SLICES; lane++) begin
-        window = lane_last_cycle[lane] - lane_first_cycle[lane] + 1;
-        if (lane_pairs[lane] == 0 || window <= 0) begin
+        window = steady_last_cycle[lane] - steady_first_cycle[lane] + 1;
+        if (steady_pairs[lane] == 0 || window <= 0) begin
           fail($sformatf("workload: lane %0d carried no pairs", lane));
           continue;
         end
-        rate = (1000 * lane_pairs[lane]) / window;
-        $display("lane %0d: %0d pairs in %0d core cycles, %0d pairs per 1000 cycles", lane, lane_pairs[lane],
-                 window, rate);
+        rate = (1000 * steady_pairs[lane]) / window;
+        band_rate = (1000 * lane_pairs[lane]) / (lane_last_cycle[lane] - lane_first_cycle[lane] + 1);
+        $display("lane %0d: %0d pairs in %0d core cycles from row %0d, %0d pairs per 1000 cycles (whole band %0d)",
+                 lane, steady_pairs[lane], window, steady_row_from, rate, band_rate);
         if (rate < slowest)
           slowest = rate;
+        if (band_rate < band_slowest)
+          band_slowest = band_rate;
       end
       $display("FIGURE pairs_per_kcycle %0d", slowest);
+      $display("FIGURE band_pairs_per_kcycle %0d", band_slowest);
       $display("FIGURE cycles %0d", end_cycle - start_cycle);
       $display("FIGURE workload_start_ns %0d", longint'(start_time));
       $display("FIGURE workload_end_ns %0d", longint'($realtime));

@@ -56,6 +56,12 @@ module twc_stream_sink
       lane_first_cycle[lane] = core_cycle;
     lane_last_cycle[lane] = core_cycle;
     lane_pairs[lane]++;
+    if (expected.row >= steady_row_from) begin
+      if (steady_first_cycle[lane] < 0)
+        steady_first_cycle[lane] = core_cycle;
+      steady_last_cycle[lane] = core_cycle;
+      steady_pairs[lane]++;
+    end
     pairs_received++;
   endfunction
 

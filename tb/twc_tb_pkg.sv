@@ -132,6 +132,13 @@ package twc_tb_pkg;
   longint         lane_last_cycle [NUM_LANES] = '{default: -1};
   longint         pairs_received = 0;
 
+  // Sustained window: pairs of output rows from steady_row_from on, after the
+  // window has filled at the start of a band
+  int             steady_row_from = 16;
+  longint         steady_pairs      [NUM_LANES] = '{default: 0};
+  longint         steady_first_cycle[NUM_LANES] = '{default: -1};
+  longint         steady_last_cycle [NUM_LANES] = '{default: -1};
+
   // Model scratch, kept static because of its size
   int             model_row_low   [MAX_ROWS];
   int             model_row_high  [MAX_ROWS];
@@ -586,6 +593,9 @@ package twc_tb_pkg;
       lane_pairs[lane]       = 0;
       lane_first_cycle[lane] = -1;
       lane_last_cycle[lane]  = -1;
+      steady_pairs[lane]       = 0;
+      steady_first_cycle[lane] = -1;
+      steady_last_cycle[lane]  = -1;
     end
   endfunction
 
