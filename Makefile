@@ -46,7 +46,7 @@ define slice_stage
 	@tail -4 $(SLICE_DIR)/$(1).log; cat $(SLICE_DIR)/$(1).time
 endef
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
+.PHONY: ci slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
 	slice-cts slice-route slice-finish slice-clean
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
@@ -80,6 +80,10 @@ $(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/4_scan.odb $(SLICE_SCRIPTS)/slice_place.t
 slice-check: $(SLICE_DIR)/5_place.odb
 	$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/check_floorplan.tcl
 
+# Constraints that match nothing, unconstrained endpoints, macros and supplies
+slice-flowcheck: $(SLICE_DIR)/5_place.odb
+	CHECK_DB=5_place.odb $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/check_flow.tcl
+
 # Later stages read the previous database the same way, once their scripts exist.
 slice-cts:    $(SLICE_DIR)/6_cts.odb
 slice-route:  $(SLICE_DIR)/7_route.odb
@@ -102,3 +106,10 @@ slice-clean:
 # ------------------------------------------------------------------------------
 
 -include $(REPO_ROOT)/flow/top.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	THREADS=$(THREADS) bash $(REPO_ROOT)/flow/ci.sh

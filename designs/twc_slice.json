@@ -57,7 +57,7 @@
   ],
   "seconds": 40,
   "timescale": "1ns/1ps",
-  "instance": "dut.u_slice_0",
+  "instance": "dut.g_slice[0].u_slice",
   "plusargs": [
    "+test=workload",
    "+test=backpressure +seed=2",

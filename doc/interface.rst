@@ -453,6 +453,7 @@ fill_row           in   12     source row
 fill_epoch         in   1      band epoch of the row
 fill_column        in   9      beat column, texel column divided by 8
 fill_base          in   12     window base of the row, even
+fill_band_end      in   1      band end marker: with fill_valid and fill_select, no data
 fill_data          in   256    eight texels, column 8j in bits 31:0
 window_low_row     out  12     Rlo of the current strip row
 window_epoch       out  1      epoch of the current strip row

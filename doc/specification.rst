@@ -387,12 +387,18 @@ A pair issues only when, for both eyes, slots k0 and k1 are valid, hold rows y0
 and y1, and hold the epoch of the strip row. A pair therefore never reads a
 slot that is not filled, after reset or while the R channel stalls.
 
-The valid bits of all slots clear when the slice finishes the last strip row of
-a band (the one marked strip_end). Beats of the old band can still arrive after
-that, because Rhi is common to all slices and a faster slice finishes first.
-They carry the old epoch and are never taken as rows of the new band. Reads of
-one ID return in order, so every beat of the old band arrives before the first
-beat of the new one.
+After the last fill beat of a band, and before any read of the next band is
+issued, the fetch engine sends a band end marker: one fill-bus cycle with
+fill_band_end set and fill_select high for every active slice of the band. It
+writes nothing. A slice switches from the strip_end row of a band to the next
+band's first packet only after it has received the marker of its current band,
+and the valid bits of all its slots clear at that switch. Beats of the band can
+still arrive after a slice has finished its last strip row, because Rhi is
+common to all slices, but none arrives after the marker, so no slot of the new
+band holds an old row. Without the marker a slice that finished early moved to
+the next band, its epoch changed, and the fetch gate held the rows that the
+other slices still needed (bench run envelope, a 5 degree roll over two bands).
+The epoch stays in every slot as a second guard.
 
 8.6 Window status and the strip-row switch
 ------------------------------------------
@@ -410,7 +416,8 @@ the new strip row needs may only be fetched after window_low_row has risen, so
 waiting would leave the slice and the fetch engine each waiting for the other.
 
 At the end of a band, when the last pair of the strip_end row has read the
-banks, all slot valid bits clear and window_busy falls. It stays set when a
+banks and the band end marker has arrived, all slot valid bits clear and
+window_busy falls. It stays set when a
 packet of the next band is switched to in the same cycle.
 
 
@@ -521,29 +528,34 @@ Cycle  Level  Stage
               addresses, row validity)
 2      slice  word reuse, merge and conflict check, stall to both steppers and
               the mapping stage, bank address registers
-3      slice  SRAM read into the bank registers
-4      slice  crossbar to eight tap registers
+3      slice  SRAM read
+4      slice  crossbar to eight tap registers (the taps hold the read words)
 5      slice  horizontal interpolation
-6      slice  vertical interpolation and rounding
-7      slice  pair buffer output register at the slice boundary
-8      top    repeater register in the north band
-9      top    collector lane register (FIFO bypassed when empty)
-10     top    axis_tdata output register
+6      slice  vertical interpolation in carry-save form
+7      slice  final addition and rounding
+8      slice  pair buffer output register at the slice boundary
+9      top    repeater register in the north band
+10     top    collector lane register (FIFO bypassed when empty)
+11     top    axis_tdata output register
 =====  =====  =================================================================
 
-The latency is 10 cycles against the specification's limit of 11, on which the
-display pipe sizes its skid buffer. The spare cycle may be used inside the slice
-if timing needs it, and the latency is then stated and checked as 11. An
-inter-eye conflict or a fill stall delays the pair and every later pair of the
-slice by one cycle.
+The latency is 11 cycles, the specification's limit, on which the display pipe
+sizes its skid buffer. The spare cycle of the plan is used by the filter: each
+of its two sums is about 20 gate levels, which does not fit one cycle at SS, so
+the vertical sum is kept in carry-save form and added in a cycle of its own.
+Assertions in the slice (issue to pair port in 8 cycles when nothing stalls) and
+in the collector (pair at the repeater to axis_tvalid in 2 cycles with the lane
+empty and axis_tready high) check it in every bench run. An inter-eye conflict
+or a fill stall delays the pair and every later pair of the slice by one cycle.
 
 Two stages carry margins. The conflict check in cycle 2 must keep at least 80 ps
 of setup slack at SS in the base revision, because ECO A adds about 60 gates
 there. The SRAM read in cycle 3 rests on a typical-only view of fakeram_256x64
 (218 ps from clock to output at 0.7 V and 25 C), which is derated by 10%, so
 its timing figures are estimates. The SRAM drives X in a cycle after one
-without a read. Each bank therefore keeps its last read word in a register,
-and the crossbar reads only those registers and the held words of each eye.
+without a read. The read word is therefore captured in the crossbar's tap
+registers in the cycle after the read, and each eye keeps its last quad's words
+there, so nothing reads the SRAM output after an idle cycle.
 
 
 12 Flow control and credits
@@ -682,7 +694,13 @@ reads about 43% more at scale 1 and 16% more at scale 1.25. At scale 1.25 and
 0.6 pairs per cycle the fabric must deliver about 0.84 beats per cycle, or
 30 GB/s. The sustained throughput, with conflicts and fills, is measured by the
 throughput model and by the bench's workload run, and the slowest slice at the
-worst disparity inside the envelope sets it.
+worst disparity inside the envelope sets it. The workload renders one band of
+160 output rows at scale 39/32, disparity 8, a roll of 1 degree and a vertical
+offset of half a texel, and counts each lane's pairs from output row 16 on,
+after the window has filled. A display band has thousands of output rows, so
+its window fill (about 2,000 cycles with six slices) is paid once per band and
+is left out of the sustained rate. The run also prints the rate over the whole
+band.
 
 
 14 Clocks and clock domains

@@ -49,11 +49,12 @@ step signoff_slice_function signoff_step "$OUT/signoff_slice_function" \
 step signoff_top_function signoff_step "$OUT/signoff_top_function" \
   signoff/ohrid_twc.toml --only lock,design,bench,mutants --out "$OUT/signoff_top"
 
-# Flow of the main partition through global placement
-step slice_flow make slice-gpl THREADS="$THREADS"
-step slice_floorplan_check make slice-check-gpl THREADS="$THREADS"
+# Flow of the main partition through placement
+step slice_flow make slice-place THREADS="$THREADS"
+step slice_flow_check make slice-flowcheck THREADS="$THREADS"
+step slice_floorplan_check make slice-check THREADS="$THREADS"
 step slice_early signoff_step "$OUT/slice_early" \
-  signoff/twc_slice.toml --early build/twc_slice/5_gpl.odb
+  signoff/twc_slice.toml --early build/twc_slice/5_place.odb
 
 # Top level: constraints on its synthesized netlist
 step top_synth make top-synth THREADS="$THREADS"

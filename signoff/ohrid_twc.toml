@@ -20,6 +20,32 @@ sdc  = ["constraints/ohrid_twc_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ohrid_twc_shift.sdc"]
 
+# Port budgets in the mode that the specification leaves open: the shift-mode
+# SDC keeps the functional interface budgets, and the func-mode SDC times the
+# scan inputs into their multiplexers with the slice-boundary budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.266]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
 # Macros
 [[macro]]
 name = "fakeram_256x64"

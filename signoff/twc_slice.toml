@@ -21,7 +21,16 @@ name = "shift"
 sdc  = ["constraints/twc_slice_shift.sdc"]
 
 # Port budgets of the partition: every port is registered beside its pin, and the
-# slice takes at most 30% of the period, so the top keeps 70% (622 ps).
+# slice takes at most 30% of the period, so the top keeps 70% (622 ps in func,
+# 7 ns in shift). Scan ports keep the 3 ns of the top's scan ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -31,11 +40,12 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = "scan_*"
+name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-optional  = true
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 # SRAM
 [[macro]]

@@ -192,6 +192,39 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF[HL]Q} $master]} { verdict 0 "flop [$inst getName] ($master) has no scan" }
 }
 
+# Repair puts buffers on the chain, so a hop may pass through buffer trees.
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+proc next_element {net} {
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* $master]} { return $inst }
+      if {$pin eq "A2" && [string match AO22* $master]} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[string match DFFASRHQN* [[[$load getInst] getMaster] getName]]} { return [$load getInst] }
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set traced 0
 set found 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -205,19 +238,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set reached 0
   while {$length <= $scan_flops} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
-        set next $inst
-      } elseif {[[$iterm getMTerm] getName] eq "A2" && [string match AO22* $master]} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[string match DFFASRHQN* [[[$load getInst] getMaster] getName]]} { set next [$load getInst] }
-        }
-      }
-    }
-    if {[$out_term getNet] eq $net && $length > 0} { set reached 1; break }
+    if {$length > 0 && [$out_term getNet] in [buffered_nets $net]} { set reached 1; break }
+    set next [next_element $net]
     if {$next eq ""} break
     incr length
     set net [[$next findITerm QN] getNet]

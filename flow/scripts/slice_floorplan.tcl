@@ -62,7 +62,8 @@ if {$async_flops} {
   set scan_area [expr {$scan_area + [master_area INVx1_ASAP7_75t_L]}]
 }
 
-# Repair buffers and resizing at placement, taken from the first placed runs.
+# Growth after synthesis: repair at placement took about 2% in the first runs,
+# and the clock tree and the SRAM inputs' hold buffers come on top.
 set repair_share 0.06
 set repair_area [expr {$repair_share * ($cell_area + $scan_area)}]
 
@@ -172,23 +173,27 @@ tapcell -distance 25 \
 # the centre. To the west go the fill words of the west column, the fill tags,
 # configuration and coordinates. To the east go scan out, credit, pairs, window
 # status and the fill words of the east column.
-proc bus {name} {
-  set bits {}
-  foreach port [get_ports "${name}\[*\]"] { lappend bits [get_full_name $port] }
-  return [lsort -dictionary $bits]
+proc ports {pattern {exclude {}}} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {![string match $exclude $name]} { lappend names $name }
+  }
+  return [lsort -dictionary $names]
 }
 
+set fill_words [ports fill_data*]
 set west_pins [concat \
-  [lrange [bus fill_data] 0 127] \
-  [bus fill_base] [bus fill_column] [bus fill_row] \
-  fill_epoch fill_first fill_last fill_select fill_valid \
-  [bus cfg_layer_width] [bus cfg_layer_height] \
-  coord_valid coord_last [bus coord_data] coord_ready \
-  rst_n scan_en [bus scan_in]]
+  [lrange $fill_words 0 127] \
+  [ports fill_* fill_data*] \
+  [ports cfg_*] \
+  [ports coord_*] \
+  rst_n scan_en [ports scan_in*]]
 set east_pins [concat \
-  [bus scan_out] pair_credit pair_valid pair_first pair_end [bus pair_data] \
-  window_busy window_epoch [bus window_low_row] \
-  [lrange [bus fill_data] 128 255]]
+  [ports scan_out*] \
+  [ports pair_*] \
+  [ports window_*] \
+  [lrange $fill_words 128 end]]
 
 set placed [concat clk_core $west_pins $east_pins]
 foreach port [get_ports *] {

@@ -55,6 +55,54 @@ set scan_sync_pattern *stage_first*
 scan_stitch
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Placement pulls a port's register toward its logic, up to 50 um from the pin.
+# Each one is moved under its pin instead (with the inverter that follows a QN
+# output), so that the top's 70% share of the period reaches it, and detailed
+# placement legalizes the row below the edge.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return {} }
+  set found {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$iterm getInst]
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} { return {} }
+      set inst [$driver getInst]
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+set core_top [[$block getCoreArea] yMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} continue
+  if {[$bterm getName] eq "clk_core"} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach inst [port_register $bterm] {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$pin_x - $width / 2}] [expr {$core_top - 2 * $height}]
+    incr moved
+  }
+}
+puts "Port registers moved under their pins: $moved"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -81,6 +129,9 @@ unset_path_exceptions -setup -from $conflict_starts
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Repair and scan cells join the supplies
+global_connect
 write_db $slice_dir/5_place.odb
 
 # ------------------------------------------------------------------------------

@@ -22,7 +22,10 @@ read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# Timing-driven placement keeps no resizer change, so that the netlist that the
+# chains are stitched on is still the synthesized one.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 \
+  -pad_left 1 -pad_right 1
 puts "global placement done after [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
@@ -52,19 +55,51 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
+write_db $top_dir/5_1_global_place.odb
+
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# The legalizer keeps cells without a group out of every region, so new buffers
+# join the region that they were put in, and those in a channel stay free.
+proc join_regions {} {
+  set boxes {}
+  foreach region [$::block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_regions: $joined cells"
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 5
+join_regions
 detailed_placement
 check_placement -verbose
 puts "repair done after [expr {[clock seconds] - $start}] s"
 
+# Repair and scan cells join the supplies
+global_connect
 write_db $top_dir/5_place.odb
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,32 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst: table of the runs of Ohrid-TWC
+   ----------------------------------------------------------------------------
+
+==============
+Ohrid-TWC Runs
+==============
+
+Each run of the flow, the bench or the models that decided something is listed
+below. Slack is setup slack at SS in func with ideal clocks unless the column
+says otherwise. A dash means the stage did not produce the figure.
+
+====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
+Run   Source      Level      Stage reached    WNS ps    TNS ps  Hold   Overflow  DRC  Area um2     Outcome
+====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
+M1    1f6da85     model      throughput       \-        \-      \-     \-        \-   \-           0.49 pairs/cycle at a row span of 32,
+                                                                                                   0.61 at 30: row envelope set to 30 rows
+B1    b163817     both       bench            \-        \-      \-     \-        \-   \-           reset_sweep, envelope, registers fail;
+                                                                                                   workload 530 over two 48-row bands
+P1    44844d2     twc_slice  placement        +14.2     0       \-     \-        \-   11,422       46.0% utilization; 7,360 supply pins of
+                                                                                                   repair cells unconnected
+S2    072a346     twc_slice  synthesis        \-        \-      \-     \-        \-   10,844       41,188 cells, SRAMs 5,618 um2 of it
+P2    072a346     twc_slice  placement        +24.6     0       \-     \-        \-   11,531       45.8% utilization, conflict check
+                                                                                                   85.1 ps, SLVT 13.5%, 44,825 cells
+B3    072a346     both       bench, mutants   \-        \-      \-     \-        \-   \-           10 of 10 runs pass; workload 619 (596
+                                                                                                   over the band); mutants pass
+====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
+
+Area is the standard-cell and SRAM area. P2 uses the flow scripts of the commit
+that adds this table, in which placement ends with a supply connection of the
+repair cells.
