@@ -43,11 +43,11 @@ signoff_step() {
 step model_tests python3 -m pytest -q model/test_model.py
 step documents bash -c 'mkdir -p build/doc && for f in doc/*.rst; do python3 -m docutils --halt=2 "$f" build/doc/$(basename "$f" .rst).html || exit 1; done'
 
-# Function: lock, design, bench and mutants at each level
+# Function: lock, design, bench, mutants and coverage at each level
 step signoff_slice_function signoff_step "$OUT/signoff_slice_function" \
-  signoff/twc_slice.toml --only lock,design,bench,mutants --out "$OUT/signoff_slice"
+  signoff/twc_slice.toml --only lock,design,bench,mutants,coverage --out "$OUT/signoff_slice"
 step signoff_top_function signoff_step "$OUT/signoff_top_function" \
-  signoff/ohrid_twc.toml --only lock,design,bench,mutants --out "$OUT/signoff_top"
+  signoff/ohrid_twc.toml --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
 
 # Flow of the main partition through placement
 step slice_flow make slice-place THREADS="$THREADS"

@@ -35,6 +35,11 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name      = "axi_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.400]
