@@ -46,7 +46,7 @@ define slice_stage
 	@tail -4 $(SLICE_DIR)/$(1).log; cat $(SLICE_DIR)/$(1).time
 endef
 
-.PHONY: ci slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
+.PHONY: ci slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
 	slice-cts slice-route slice-finish slice-clean
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
@@ -83,6 +83,15 @@ slice-check: $(SLICE_DIR)/5_place.odb
 # Constraints that match nothing, unconstrained endpoints, macros and supplies
 slice-flowcheck: $(SLICE_DIR)/5_place.odb
 	CHECK_DB=5_place.odb $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/check_flow.tcl
+
+# Abstract and timing models for the top, one session per corner
+slice-views: $(SLICE_DIR)/twc_slice.lef $(SLICE_DIR)/twc_slice_fast.lib
+
+$(SLICE_DIR)/twc_slice.lef $(SLICE_DIR)/twc_slice_slow.lib: $(SLICE_DIR)/5_place.odb $(SLICE_SCRIPTS)/slice_views.tcl
+	VIEW_DB=5_place.odb SLICE_CORNER=SS $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl > $(SLICE_DIR)/views_slow.log 2>&1 || (tail -20 $(SLICE_DIR)/views_slow.log; exit 1)
+
+$(SLICE_DIR)/twc_slice_fast.lib: $(SLICE_DIR)/twc_slice_slow.lib
+	VIEW_DB=5_place.odb SLICE_CORNER=FF $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl > $(SLICE_DIR)/views_fast.log 2>&1 || (tail -20 $(SLICE_DIR)/views_fast.log; exit 1)
 
 # Later stages read the previous database the same way, once their scripts exist.
 slice-cts:    $(SLICE_DIR)/6_cts.odb

@@ -7,18 +7,19 @@ set repo_root    $::env(REPO_ROOT)
 set slice_dir    $::env(SLICE_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-# Libraries at SS
+# Libraries at SS, or at the corner that SLICE_CORNER names (FF for views)
 # LVT is the primary flavour (flops, ties, taps and clock buffers), RVT and SLVT
 # serve the logic.
+set slice_corner [expr {[info exists ::env(SLICE_CORNER)] ? $::env(SLICE_CORNER) : "SS"}]
 set slice_vts {LVT RVT SLVT}
 set slice_libs {}
 foreach vt $slice_vts {
   lappend slice_libs \
-    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${slice_corner}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${slice_corner}_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${slice_corner}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${slice_corner}_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${slice_corner}_nldm_211120.lib.gz
 }
 lappend slice_libs $platform_dir/lib/NLDM/fakeram_256x64.lib
 source $platform_dir/liberty_suppressions.tcl

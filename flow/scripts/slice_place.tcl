@@ -201,6 +201,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $slice_di
 report_design_area
 
 # Layout picture
-# Supply nets are hidden, because at this scale their rails cover the cells.
+# Supply nets are hidden, because at this scale their rails cover the cells. The
+# cells are drawn only from about 800 pixels on, so the drawing is then halved
+# and cut to 16 colours.
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $slice_dir/5_place.png
+  $slice_dir/5_place_full.png
+if {[catch {exec magick $slice_dir/5_place_full.png -resize 50% -colors 16 $slice_dir/5_place.png} message]} {
+  puts "Layout picture kept at full size: $message"
+  file copy -force $slice_dir/5_place_full.png $slice_dir/5_place.png
+}

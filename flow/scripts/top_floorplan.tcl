@@ -82,10 +82,14 @@ set west_edge    [expr {$slice_x0 - $halo}]
 set east_edge    [expr {$slice_row_end + $halo}]
 set die_centre   [expr {$die_width / 2}]
 
-# Channels take only clock and repair buffers. Placement blockages there break
-# the global placer's regions (it counts their area into every region and
-# diverges), so the regions below cover the bands and leave the channels out
-# instead: every cell of the netlist belongs to one.
+# The channels hold no rows, so no cell of the top lands there. Placement
+# blockages would not do: the global placer counts their area into every region
+# and then diverges. The rows are cut by the tap step below.
+set channel_boxes {}
+for {set index 0} {$index < $slice_count - 1} {incr index} {
+  set x1 [expr {$slice_x0 + $index * $slice_pitch + $slice_width}]
+  lappend channel_boxes [list $x1 0 [expr {$x1 + $slice_pitch - $slice_width}] $slice_height]
+}
 
 # Cells of a unit, by the instance of its module in the synthesized netlist.
 # The frontend names each module after its instance (twc_fetch_engine$ohrid_twc.u_fetch_engine).
@@ -174,19 +178,11 @@ set register_y2      [snap $register_height $row_height]
 make_region twc_register_file [list [list 0 0 $west_edge $register_y2]] $register_cells
 
 # The top's own logic (fill and pair repeaters, credit stages, crossings, reset
-# trees, frame control) in the rest of the bands. Its region is named after the
-# top module.
+# trees, frame control) belongs to no region and fills the rest of the bands.
 set top_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} { lappend top_cells $inst }
 }
-set top_region [odb::dbRegion_create $block ohrid_twc]
-$top_region setRegionType INCLUSIVE
-odb::dbBox_create $top_region 0 $band_south $mesh_x1 $die_height
-odb::dbBox_create $top_region $fetch_x2 $band_south $die_width $die_height
-odb::dbBox_create $top_region 0 $register_y2 $west_edge $band_south
-set top_group [odb::dbGroup_create $top_region ohrid_twc]
-foreach inst $top_cells { $top_group addInst $inst }
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -313,8 +309,40 @@ foreach term [$block getBTerms] {
 # Rows and taps
 # ------------------------------------------------------------------------------
 
+# Rows leave the channels, then taps go in and the rows are cut around the slices
+foreach box $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMax] <= $x1 || [$rbox xMin] >= $x2 || [$rbox yMin] >= $y2 || [$rbox yMax] <= $y1} continue
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites  [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left [expr {($x1 - $origin_x) / $site_width}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $site_width
+    }
+    set skip [expr {($x2 - $origin_x + $site_width - 1) / $site_width}]
+    if {$sites - $skip > 0} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $site_width}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $skip}] $site_width
+    }
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1 -halo_width_y 1
+foreach box $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} {
+      error "row [$row getName] reaches into a channel"
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Report and save

@@ -84,24 +84,18 @@ scan_swap
 global_connect
 
 # The swap rebuilds every flop, so the new cells rejoin their unit's region by
-# the unit's instance name, and the rest the top's own region.
-set top_group [$block findGroup ohrid_twc]
+# the unit's instance name.
 foreach group [$block getGroups] {
-  set added($group) 0
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  set home $top_group
-  foreach group [$block getGroups] {
-    if {[string first "[$group getName]/" [$inst getName]] == 0} { set home $group }
+  set prefix "[$group getName]/"
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr added
+    }
   }
-  $home addInst $inst
-  incr added($home)
-}
-foreach group [$block getGroups] {
   puts $report [format "region %-20s %6d cells, %6d rejoined after the swap" \
-    [$group getName] [llength [$group getInsts]] $added($group)]
+    [$group getName] [llength [$group getInsts]] $added]
 }
 
 close $report

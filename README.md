@@ -34,6 +34,8 @@ of the commit that adds this README; each names its run in `runs/`.
 | Cells, slice (estimate 25,000) | | 41,188 synthesized, 44,825 placed with taps and repair | S2, P2 |
 | Cells, top without slices (estimate 16,000) | | about 25,100 synthesized | T1 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass at both levels | B3 |
+| Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100% | B3 |
+| Slice outline | 77 x 248 um planned | 103.7 x 248 um, from the synthesized area | P2 |
 
 `NUM_SLICES` stays at 6. The first synthesis gave about 41,000 cells a slice
 and 25,000 for the top, so six slices already give about 272,000 cells, above
@@ -43,14 +45,15 @@ the estimate of 166,000; the count was neither padded nor cut.
 
 Closed: the specification, interface, review table and integration notes in
 `doc/`; the reference model and its throughput study in `model/`; the RTL of
-both levels; the top-level testbench with ten passing runs and mutants at both
-levels; the sign-off configurations; constraints of both modes at both levels;
+both levels; the top-level testbench with ten passing runs, mutants and
+coverage at both levels; the sign-off configurations; constraints of both modes at both levels;
 synthesis, floorplan, power grid, scan swap and stitching, and placement of the
 slice (early sign-off run passes on its placed database).
 
 Open, each with its figure in `signoff/pending`: clock trees, routing, GDS and
 every check that needs them; the top's placement on the real slice views (it
-runs on provisional views); coverage; the scan shift and four-state
+runs on provisional views, and the die must widen to about 707 um for slices of
+103.7 um); the scan shift and four-state
 simulations; flat timing, insertion and skew, IR; both ECOs and the hand-off
 views. The workload's throughput is met only in the sustained window (from
 output row 16 of a band on); over a whole 160-row band, window fill included,
