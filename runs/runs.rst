@@ -23,10 +23,15 @@ P1    44844d2     twc_slice  placement        +14.2     0       \-     \-       
 S2    072a346     twc_slice  synthesis        \-        \-      \-     \-        \-   10,844       41,188 cells, SRAMs 5,618 um2 of it
 P2    072a346     twc_slice  placement        +24.6     0       \-     \-        \-   11,531       45.8% utilization, conflict check
                                                                                                    85.1 ps, SLVT 13.5%, 44,825 cells
+T1    072a346     ohrid_twc  global place     \-        \-      \-     0.19      \-   \-           36,659 cells; die 546.3 x 283.2 um on
+                                                                                                   provisional 77 um slice views; repair
+                                                                                                   and detailed placement not completed
 B3    072a346     both       bench, mutants   \-        \-      \-     \-        \-   \-           10 of 10 runs pass; workload 619 (596
                                                                                                    over the band); mutants pass
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 
-Area is the standard-cell and SRAM area. P2 uses the flow scripts of the commit
+Area is the standard-cell and SRAM area. The overflow of T1 is the global
+placer's density overflow at its last timing-driven iteration, not a routing
+figure. P2 uses the flow scripts of the commit
 that adds this table, in which placement ends with a supply connection of the
 repair cells.

@@ -11,9 +11,13 @@ fetch engine on a 256-bit AXI4 read master and the output collector on a
 
 ![Placed twc_slice: SRAMs in two columns facing the central channel, ports on the north edge](runs/twc_slice_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size on the designed floorplans. Clock trees, routing, GDS, the ECOs and the
-hand-off views are not built yet, so no whole `signoff run` has been made. The
+**Status: not signed off.** The slice is synthesized and placed at full size on
+its designed floorplan and meets setup at placement. The top is synthesized and
+reaches global placement on its floorplan with provisional slice views of the
+planned 77 um width; its repair and detailed placement did not complete in this
+pass, and its die must widen for the real 103.7 um slices. Clock trees,
+routing, GDS, the ECOs and the hand-off views are not built yet, so no whole
+`signoff run` has been made. The
 figures below come from commit `072a346` (RTL and bench) with the flow scripts
 of the commit that adds this README; each names its run in `runs/`.
 
@@ -27,19 +31,20 @@ of the commit that adds this README; each names its run in `runs/`.
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
 | Slice utilization | 47% | 45.8% | P2 |
-| Channels between slices | 12 um | 10 um by the floorplan script (unrouted) | T1 |
+| Channels between slices | 12 um | 10 um in the top floorplan script (global placement only) | T1 |
 | SLVT share of cells | 28% | 13.5% of the placed slice | P2 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | not run (no clock tree) | |
 | Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | not run | |
 | Cells, slice (estimate 25,000) | | 41,188 synthesized, 44,825 placed with taps and repair | S2, P2 |
-| Cells, top without slices (estimate 16,000) | | about 25,100 synthesized | T1 |
+| Cells, top without slices (estimate 16,000) | | 36,659 synthesized | T1 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass at both levels | B3 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100% | B3 |
 | Slice outline | 77 x 248 um planned | 103.7 x 248 um, from the synthesized area | P2 |
 
-`NUM_SLICES` stays at 6. The first synthesis gave about 41,000 cells a slice
-and 25,000 for the top, so six slices already give about 272,000 cells, above
-the estimate of 166,000; the count was neither padded nor cut.
+`NUM_SLICES` stays at 6, the lowest count the architects accept. The first
+synthesis gave about 41,000 cells a slice and 37,000 for the top, so six slices
+already give about 284,000 cells, above the estimate of 166,000; the count was
+neither padded nor cut.
 
 ## What is closed and what is open
 
@@ -48,12 +53,13 @@ Closed: the specification, interface, review table and integration notes in
 both levels; the top-level testbench with ten passing runs, mutants and
 coverage at both levels; the sign-off configurations; constraints of both modes at both levels;
 synthesis, floorplan, power grid, scan swap and stitching, and placement of the
-slice (early sign-off run passes on its placed database).
+slice (early sign-off run passes on its placed database); synthesis of the top
+(its early sign-off run passes on the netlist).
 
 Open, each with its figure in `signoff/pending`: clock trees, routing, GDS and
-every check that needs them; the top's placement on the real slice views (it
-runs on provisional views, and the die must widen to about 707 um for slices of
-103.7 um); the scan shift and four-state
+every check that needs them; the top's placement (global placement only, on
+provisional views; the die must widen to about 707 um for slices of 103.7 um,
+which moves it from 2:1 to 2.5:1); the scan shift and four-state
 simulations; flat timing, insertion and skew, IR; both ECOs and the hand-off
 views. The workload's throughput is met only in the sustained window (from
 output row 16 of a band on); over a whole 160-row band, window fill included,
