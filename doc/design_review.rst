@@ -36,8 +36,10 @@ passes on the design, and the run records hold the results.
      - serious
      - Fixed in the plan. Each eye holds the words of its previous quad and
        reads only new ones, and fills wait in a two-entry buffer for cycles
-       without reads. A first estimate gave 0.61 at worst and 0.91 on average,
-       which the throughput model replaces.
+       without reads. The throughput model gives 0.612 at worst inside the
+       envelope and 0.76 on average, once the row envelope is held to a union
+       span of 30 rows (0.49 at 32, run M1). The workload measures 619 pairs per
+       1000 cycles for the slowest slice (run B3).
      - throughput model (model/twc_throughput.py), ``workload``
    * - 2
      - axis_tready falls for one cycle while every stage holds a pair. The stall
@@ -82,7 +84,8 @@ passes on the design, and the run records hold the results.
        with 80 ps kept for ECO A.
      - serious
      - Fixed in the plan. The window mapping has its own stage, and the latency
-       rises to 10 cycles against the limit of 11.
+       rises to 10 cycles (11 once the filter took the spare cycle). The placed
+       slice keeps 85.1 ps on the conflict check at SS (run P2).
      - placed timing of twc_slice, with the conflict check's slack against its
        80 ps reserve
    * - 7
