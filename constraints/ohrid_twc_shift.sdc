@@ -128,7 +128,11 @@ set_false_path -hold -from [get_ports rst_apb_n]
 # The functional bound of one core period is kept, because the wires are the
 # ones that functional mode times. Hold is meaningless between the asynchronous
 # clocks.
-set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+# The bounds name the registers of each domain, not the clocks, so that a port
+# timed against one clock (scan_en) is not taken for a crossing.
+set apb_registers  [all_registers -clock clk_apb]
+set core_registers [all_registers -clock clk_core]
+set_max_delay -ignore_clock_latency 888 -from $apb_registers -to $core_registers
+set_false_path -hold -from $apb_registers -to $core_registers
+set_max_delay -ignore_clock_latency 888 -from $core_registers -to $apb_registers
+set_false_path -hold -from $core_registers -to $apb_registers

@@ -35,3 +35,14 @@ placer's density overflow at its last timing-driven iteration, not a routing
 figure. P2 uses the flow scripts of the commit
 that adds this table, in which placement ends with a supply connection of the
 repair cells.
+
+T1 continued. Setup repair of the top on the provisional slice views was
+stopped in its first pass. The last legalized state read -1,392 ps of setup
+slack at SS with 1,526 failing endpoints, against the goal of -44 ps. The
+worst paths before legalization name the causes: synthesis merged the
+duplicated reset-tree registers into one flop, whose net runs about 500 um to
+the collector's lane FIFOs (-629 ps), and the fill bus misses at slices 0 to 2
+(-246 and -173 ps) with one repeater stage, while slice 5's end and the pair
+repeater pass (+258 and +487 ps). The next run keeps the reset-tree registers
+in synthesis with a local reset stage in the east band, and adds a fill
+repeater stage near slices 0 to 2.

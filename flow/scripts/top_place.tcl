@@ -61,39 +61,60 @@ write_db $top_dir/5_1_global_place.odb
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
-# The legalizer keeps cells without a group out of every region, so new buffers
-# join the region that they were put in, and those in a channel stay free.
-proc join_regions {} {
-  set boxes {}
+# The regions have placed the units in their bands. The legalizer fails on
+# some of their members (DPL-0017) and keeps every cell without a group out of
+# them, so they are released before repair: legalization then moves cells by a
+# few micrometres only.
+proc release_regions {} {
   foreach region [$::block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
   }
-  set joined 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2 group
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "join_regions: $joined cells"
 }
 
+# Repair puts buffers on the straight line between their pins, over a slice or
+# a channel too, where no row is. Each such cell moves to the nearest band
+# edge first (north, or the west column or east band), so that the legalizer
+# searches only nearby.
+set slice_row_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "twc_slice"} { lappend slice_row_boxes [$inst getBBox] }
+}
+set slice_row_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_row_boxes]
+set row_west  [[lindex $slice_row_boxes 0] xMin]
+set row_east  [[lindex $slice_row_boxes end] xMax]
+set row_top   [[lindex $slice_row_boxes 0] yMax]
+proc pull_into_bands {} {
+  set margin [expr {round(1.5 * $::dbu)}]
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $::row_west || $x >= $::row_east || $y >= $::row_top} continue
+    set north [expr {$::row_top + $margin - $y}]
+    set west  [expr {$x + $width - $::row_west + $margin}]
+    set east  [expr {$::row_east + $margin - $x}]
+    if {$north <= $west && $north <= $east} {
+      $inst setLocation $x [expr {$::row_top + $margin}]
+    } elseif {$west <= $east} {
+      $inst setLocation [expr {$::row_west - $width - $margin}] $y
+    } else {
+      $inst setLocation [expr {$::row_east + $margin}] $y
+    }
+    incr moved
+  }
+  puts "pull_into_bands: $moved cells"
+}
+
+release_regions
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-join_regions
+pull_into_bands
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 5
-join_regions
+pull_into_bands
 detailed_placement
 check_placement -verbose
 puts "repair done after [expr {[clock seconds] - $start}] s"
