@@ -57,7 +57,8 @@ slice (early sign-off run passes on its placed database); synthesis of the top
 (its early sign-off run passes on the netlist).
 
 Open, each with its figure in `signoff/pending`: clock trees, routing, GDS and
-every check that needs them; the top's placement (global placement only, on
+every check that needs them; the top's placement (setup repair stopped at
+-1,392 ps on provisional slice views, run T1; global placement only, on
 provisional views; the die must widen to about 707 um for slices of 103.7 um,
 which moves it from 2:1 to 2.5:1); the scan shift and four-state
 simulations; flat timing, insertion and skew, IR; both ECOs and the hand-off
