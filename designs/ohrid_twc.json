@@ -21,6 +21,7 @@
   "rtl/twc_read_crossbar.sv",
   "rtl/twc_register_file.sv",
   "rtl/twc_repeater.sv",
+  "rtl/twc_reset_stage.sv",
   "rtl/twc_reset_sync.sv",
   "rtl/twc_row_table.sv",
   "rtl/twc_slice.sv",

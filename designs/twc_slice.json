@@ -44,6 +44,7 @@
    "rtl/twc_port_enable.sv",
    "rtl/twc_register_file.sv",
    "rtl/twc_repeater.sv",
+   "rtl/twc_reset_stage.sv",
    "rtl/twc_reset_sync.sv",
    "rtl/twc_synchronizer.sv",
    "tb/twc_tb_pkg.sv",

@@ -51,8 +51,6 @@ module ohrid_twc #(
 );
 
   localparam int FILL_WIDTH  = 293;
-  localparam int FILL_GROUPS = (NUM_SLICES > 1) ? 2 : 1;
-  localparam int GROUP_SIZE  = (NUM_SLICES + 1) / 2;
 
   assign scan_out = '0;
 
@@ -66,7 +64,6 @@ module ohrid_twc #(
   logic                  reset_mesh_n;
   logic                  reset_fetch_n;
   logic                  reset_collector_n;
-  logic [NUM_SLICES-1:0] reset_slice_n;
   logic                  apb_reset_sync_n;
   logic                  apb_reset_root_n;
   logic                  apb_reset_n;
@@ -85,12 +82,34 @@ module ohrid_twc #(
 
   always_ff @(posedge clk_core) begin
     core_reset_root_n <= core_reset_sync_n;
-    reset_control_n   <= core_reset_root_n;
-    reset_mesh_n      <= core_reset_root_n;
-    reset_fetch_n     <= core_reset_root_n;
-    reset_collector_n <= core_reset_root_n;
-    reset_slice_n     <= {NUM_SLICES{core_reset_root_n}};
   end
+
+  // Leaf stages, one for each unit and one for each slice (in g_slice). Each
+  // is its own module so that synthesis keeps equal stages apart and each
+  // lands beside its loads.
+  twc_reset_stage u_reset_control (
+    .clk       (clk_core),
+    .rst_in_n  (core_reset_root_n),
+    .rst_out_n (reset_control_n)
+  );
+
+  twc_reset_stage u_reset_mesh (
+    .clk       (clk_core),
+    .rst_in_n  (core_reset_root_n),
+    .rst_out_n (reset_mesh_n)
+  );
+
+  twc_reset_stage u_reset_fetch (
+    .clk       (clk_core),
+    .rst_in_n  (core_reset_root_n),
+    .rst_out_n (reset_fetch_n)
+  );
+
+  twc_reset_stage u_reset_collector (
+    .clk       (clk_core),
+    .rst_in_n  (core_reset_root_n),
+    .rst_out_n (reset_collector_n)
+  );
 
   always_ff @(posedge clk_apb) begin
     apb_reset_root_n <= apb_reset_sync_n;
@@ -396,46 +415,17 @@ module ohrid_twc #(
   );
 
   // ---------------------------------------------------------------------------
-  // Fill bus repeaters, one register stage for each half of the slice row
-  // ---------------------------------------------------------------------------
-
-  logic [NUM_SLICES-1:0] slice_fill_valid;
-  logic [NUM_SLICES-1:0] slice_fill_select;
-  logic [FILL_WIDTH-1:0] slice_fill_word [NUM_SLICES];
-
-  for (genvar g = 0; g < FILL_GROUPS; g++) begin : g_fill
-    localparam int FIRST = g * GROUP_SIZE;
-    localparam int COUNT = (g == 0) ? GROUP_SIZE : NUM_SLICES - GROUP_SIZE;
-
-    logic                        group_valid;
-    logic [COUNT+FILL_WIDTH-1:0] group_word;
-
-    twc_repeater #(.WIDTH(COUNT + FILL_WIDTH)) u_repeater (
-      .clk       (clk_core),
-      .rst_n     (reset_fetch_n),
-      .scan_en   (scan_en),
-      .valid_in  (fill_valid),
-      .data_in   ({fill_select[FIRST +: COUNT], fill_first, fill_last, fill_row, fill_epoch, fill_column, fill_base, fill_band_end, fill_data}),
-      .valid_out (group_valid),
-      .data_out  (group_word)
-    );
-
-    for (genvar k = 0; k < COUNT; k++) begin : g_member
-      assign slice_fill_valid[FIRST + k]  = group_valid;
-      assign slice_fill_select[FIRST + k] = group_word[FILL_WIDTH + k];
-      assign slice_fill_word[FIRST + k]   = group_word[FILL_WIDTH-1:0];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Slices
   // ---------------------------------------------------------------------------
 
   logic [NUM_SLICES-1:0]    pair_valid;
   logic [NUM_SLICES*66-1:0] pair_word;
-  logic [NUM_SLICES-1:0]    pair_credit;
+  logic [NUM_SLICES-1:0]    credit_first;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic        slice_reset_n;
+    logic        slice_fill_valid;
+    logic        slice_fill_select;
     logic        slice_fill_first;
     logic        slice_fill_last;
     logic [11:0] slice_fill_row;
@@ -448,21 +438,40 @@ module ohrid_twc #(
     logic [63:0] slice_pair_data;
     logic        slice_pair_first;
     logic        slice_pair_end;
+    logic        credit_second;
+    logic        slice_pair_credit;
 
-    assign {slice_fill_first, slice_fill_last, slice_fill_row, slice_fill_epoch, slice_fill_column, slice_fill_base, slice_fill_band_end, slice_fill_data} = slice_fill_word[s];
+    // The slice's reset stage also serves the repeaters and credit stages
+    // beside it
+    twc_reset_stage u_reset_stage (
+      .clk       (clk_core),
+      .rst_in_n  (core_reset_root_n),
+      .rst_out_n (slice_reset_n)
+    );
+
+    // Fill repeater above the slice
+    twc_repeater #(.WIDTH(1 + FILL_WIDTH)) u_fill_repeater (
+      .clk       (clk_core),
+      .rst_n     (slice_reset_n),
+      .scan_en   (scan_en),
+      .valid_in  (fill_valid),
+      .data_in   ({fill_select[s], fill_first, fill_last, fill_row, fill_epoch, fill_column, fill_base, fill_band_end, fill_data}),
+      .valid_out (slice_fill_valid),
+      .data_out  ({slice_fill_select, slice_fill_first, slice_fill_last, slice_fill_row, slice_fill_epoch, slice_fill_column, slice_fill_base, slice_fill_band_end, slice_fill_data})
+    );
 
     /* verilator lint_off PINCONNECTEMPTY */
     twc_slice u_slice (
       .clk_core         (clk_core),
-      .rst_n            (reset_slice_n[s]),
+      .rst_n            (slice_reset_n),
       .cfg_layer_width  (cfg_layer_width),
       .cfg_layer_height (cfg_layer_height),
       .coord_valid      (coord_valid[s]),
       .coord_ready      (coord_ready[s]),
       .coord_data       (coord_data[16*s +: 16]),
       .coord_last       (coord_last[s]),
-      .fill_valid       (slice_fill_valid[s]),
-      .fill_select      (slice_fill_select[s]),
+      .fill_valid       (slice_fill_valid),
+      .fill_select      (slice_fill_select),
       .fill_first       (slice_fill_first),
       .fill_last        (slice_fill_last),
       .fill_row         (slice_fill_row),
@@ -478,7 +487,7 @@ module ohrid_twc #(
       .pair_data        (slice_pair_data),
       .pair_first       (slice_pair_first),
       .pair_end         (slice_pair_end),
-      .pair_credit      (pair_credit[s]),
+      .pair_credit      (slice_pair_credit),
       .scan_en          (scan_en),
       .scan_in          (scan_in[4*s +: 4]),
       .scan_out         ()
@@ -488,21 +497,29 @@ module ohrid_twc #(
     // Pair repeater, cycle 8 of the pair pipeline
     twc_repeater #(.WIDTH(66)) u_pair_repeater (
       .clk       (clk_core),
-      .rst_n     (reset_collector_n),
+      .rst_n     (slice_reset_n),
       .scan_en   (scan_en),
       .valid_in  (slice_pair_valid),
       .data_in   ({slice_pair_end, slice_pair_first, slice_pair_data}),
       .valid_out (pair_valid[s]),
       .data_out  (pair_word[66*s +: 66])
     );
+
+    // Second and third credit stages
+    always_ff @(posedge clk_core) begin
+      if (!slice_reset_n) begin
+        credit_second     <= 1'b0;
+        slice_pair_credit <= 1'b0;
+      end else begin
+        credit_second     <= credit_first[s];
+        slice_pair_credit <= credit_second;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Output collector and credit return
+  // Output collector
   // ---------------------------------------------------------------------------
-
-  logic [NUM_SLICES-1:0] credit_first;
-  logic [NUM_SLICES-1:0] credit_second;
 
   twc_output_collector #(.NUM_SLICES(NUM_SLICES)) u_output_collector (
     .clk_core           (clk_core),
@@ -522,16 +539,5 @@ module ohrid_twc #(
     .frame_records_done (frame_records_done),
     .frame_done         (frame_done)
   );
-
-  // Second and third credit stages
-  always_ff @(posedge clk_core) begin
-    if (!reset_collector_n) begin
-      credit_second <= '0;
-      pair_credit   <= '0;
-    end else begin
-      credit_second <= credit_first;
-      pair_credit   <= credit_second;
-    end
-  end
 
 endmodule

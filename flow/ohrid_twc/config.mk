@@ -29,6 +29,11 @@ export ADDITIONAL_LIBS       += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # The four units keep their modules, so that placement can find their cells.
 export SYNTH_HIERARCHICAL     = 0
 export TOP_UNITS              = twc_register_file twc_mesh_setup twc_fetch_engine twc_output_collector
+
+# Reset-tree stages and repeaters hold equal registers, one copy for each
+# destination. Kept as modules, they are not merged into one copy that would
+# serve the whole die.
+export TOP_KEEP_MODULES       = twc_reset_stage twc_repeater
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_synth_keep.tcl
 
 # Mapping

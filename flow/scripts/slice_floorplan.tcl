@@ -15,7 +15,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 set target_utilization 0.47
-set die_height         248.0
 set site_width         0.054
 set row_height         0.270
 
@@ -67,11 +66,26 @@ if {$async_flops} {
 set repair_share 0.06
 set repair_area [expr {$repair_share * ($cell_area + $scan_area)}]
 
-# Two end caps and about two taps per row, with taps 25 um apart in a checkerboard.
-set tap_area [expr {($die_height / $row_height) * 4 * [master_area TAPCELL_ASAP7_75t_L]}]
+# Two end caps and about two taps per row, with taps 25 um apart in a checkerboard,
+# on a slice of about 280 um height.
+set tap_area [expr {(280.0 / $row_height) * 4 * [master_area TAPCELL_ASAP7_75t_L]}]
 
 set placed_area [expr {$cell_area + $scan_area + $repair_area + $tap_area + $macro_area}]
 set core_area   [expr {$placed_area / $target_utilization}]
+
+# The height follows from the top's die of about 2:1, which holds the slices in
+# one row between its west column, channels and east band, under its north
+# band. These sizes are those of top_floorplan.tcl. With top width N w + K and
+# height h + north at the given aspect, the slice's w h = core area is a
+# quadratic in w.
+set top_aspect     2.0
+set top_slices     [expr {[info exists ::env(NUM_SLICES)] ? $::env(NUM_SLICES) : 6}]
+set top_fixed_x    [expr {15.0 + ($top_slices - 1) * 10.0 + 20.0}]
+set top_north      35.0
+set quad_a         [expr {$top_slices / $top_aspect}]
+set quad_b         [expr {$top_fixed_x / $top_aspect - $top_north}]
+set width_estimate [expr {(-$quad_b + sqrt($quad_b * $quad_b + 4 * $quad_a * $core_area)) / (2 * $quad_a)}]
+set die_height     [expr {ceil($core_area / $width_estimate / $grid_step) * $grid_step}]
 set core_height [expr {floor(($die_height - $margin_south - $margin_north) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -84,6 +98,7 @@ puts [format "  taps (estimate)      %9.1f um2" $tap_area]
 puts [format "  SRAMs                %9.1f um2  (8 x fakeram_256x64)" $macro_area]
 puts [format "  placed total         %9.1f um2" $placed_area]
 puts [format "  core at %.0f%%         %9.1f um2" [expr {100 * $target_utilization}] $core_area]
+puts [format "  die height           %9.3f um   (top die %.1f:1 with %d slices)" $die_height $top_aspect $top_slices]
 puts [format "  core height          %9.3f um   (die %.1f um less margins)" $core_height $die_height]
 puts [format "  core width           %9.3f um   (rounded up to %.3f um)" $core_width $width_step]
 puts [format "  die                  %9.3f x %.3f um" $die_width $die_height]
