@@ -586,6 +586,14 @@ decreases and the row clamp keeps every quad at or above Rlo. A slice therefore
 never refuses a fill beat, the fill bus has no ready signal, and axi_rready is
 high whenever the core is out of reset.
 
+A slice that sat out the last band of the previous frame can still show this
+band's epoch from an older band. At the band's first record the engine marks
+every active slice that shows the band's epoch without window_busy as stale,
+and a stale slice holds the gate until its window_busy has been seen high. The
+hold is conservative, because slice 0 is active in every band and already
+limits the first rows to Rlo(0) + 31. It can change the cycle of a band's first
+read, never the rows fetched or their order.
+
 The gate cannot deadlock. A row that the engine fetches for record y is at most
 Rlo(y) + 31, so it passes the gate for every slice at strip row y or later. A
 slice at an earlier strip row y' needs only rows up to Rhi(y'), which the engine
@@ -827,39 +835,48 @@ scan_en only at the clock gates.
 17.1 Size
 ---------
 
-The figures of section 17 are estimates from 0.13 um2 per cell, until the
-first placement replaces them. A slice holds about 25,000 cells (3,250 um2)
-and eight SRAMs of 16.72 by 42.0 um (5,618 um2). At the target utilization of
-47%, counted with the SRAMs, it needs 18,870 um2, and a slice of 77 by 248 um
-(19,096 um2, 46.4%) is planned.
+The first synthesis gave 41,188 cells per slice (5,340 um2), against the
+estimate of 25,000, and eight SRAMs of 16.72 by 42.0 um (5,618 um2). With the
+scan flip-flops, an allowance of 6% for repair and the tap cells, a slice
+places about 11,800 um2, and at the target utilization of 47%, counted with
+the SRAMs, it needs a core of 25,100 um2.
 
-Six slices in one row with five channels of 10 um, a west column of 15 um and
-an east band of 20 um give a width of 547 um. The slice height and a north band
-of 35 um give a height of 283 um. The die is 547 by 283 um (0.155 mm2), an
-aspect of 1.93.
+The slice outline is chosen so that the die comes out at 2:1. Six slices stand
+in one row with five channels of 10 um, a west column of 15 um and an east band
+of 20 um, under a north band of 35 um. A slice of w by h um then gives a die of
+6w + 85 by h + 35 um, and an aspect of 2 requires h = 3w + 7.5. With the core
+area above, the slice is 92.0 by 278.6 um and the die 636.9 by 313.7 um
+(0.200 mm2), an aspect of 2.03. The plan's outline of 77 by 248 um came from the
+cell estimate and would have given a die of 2.5:1 at the synthesized size.
 
 17.2 Regions
 ------------
 
-The regions of the die are listed below.
+The regions of the die are listed below, as the floorplan script places them.
 
 ====================  ====================  ==================================
-Region                Size (estimate)       Contents
+Region                Size                  Contents
 ====================  ====================  ==================================
-die                   547 x 283 um
-slice                 77 x 248 um, six in   8 SRAMs and about 3,300 um2 of
-                      a row on the south    cells
-                      edge
-channel               10 um (at most 12)    clock and repeater cells only
-north band            547 x 35 um           fetch engine at the centre under
-                                            the AXI pins, mesh setup, fill
-                                            repeaters, pair transport eastward
-east band             20 x 248 um           output collector and lane FIFOs
+die                   636.9 x 313.7 um
+slice                 92.0 x 278.6 um, six  8 SRAMs and about 6,000 um2 of
+                      in a row on the       cells
+                      south edge
+channel               9.9 um (at most 12)   clock and repeater cells only
+north band            636.9 x 35.1 um       fetch engine at the centre under
+                                            the AXI pins, mesh setup west of
+                                            it, a fill repeater, reset stage
+                                            and credit stages above each
+                                            slice, pair transport eastward
+east band             20.0 x 278.6 um       output collector and lane FIFOs
                                             beside the stream pins
-west column           15 x 248 um           clock entry, register file beside
+west column           15.1 x 278.6 um       clock entry, register file beside
                                             the APB pins at the southwest
                                             corner
 ====================  ====================  ==================================
+
+The fetch engine, mesh setup and register file are held in regions sized for
+their synthesized cells to fill 35% of them, which leaves room for scan,
+repair buffers and the rest of the band's logic.
 
 17.3 Slice
 ----------
@@ -867,9 +884,10 @@ west column           15 x 248 um           clock entry, register file beside
 The eight SRAMs stand in two columns of four against the west and east edges of
 the slice, from the south edge up. The SRAM pins lie on its west edge on M4, so
 the west column is mirrored about the vertical axis and every pin edge faces the
-central channel. With 2 um halos the channel is about 36 um wide and the stack
-about 180 um high. The crossbar, merge unit and filters fill the channel, and
-the steppers, pair buffer and port registers sit at its north end. No other
+central channel. With 2 um halos the channel is about 54 um wide and the stack
+about 249 um high, with 27 um between the SRAMs of one column. The crossbar,
+merge unit and filters fill the channel, and the steppers, pair buffer and port
+registers sit at its north end. No other
 macro enters the channel, because pin access there under the end-of-line, cut,
 corner and minimum-area rules decides whether detailed routing converges (ISPD
 2019 Initial Detailed Routing Contest, sections on design rules and pin

@@ -126,23 +126,25 @@ module ohrid_twc #(
   logic core_active;
   logic apb_active;
 
+  // The reset pins clear the port enables directly. The synchronizer's output
+  // is a scan flop, and during shift it would clear them and break the chains.
   twc_port_enable u_axi_port_enable (
     .clk        (clk_core),
-    .rst_n      (core_reset_sync_n),
+    .rst_n      (rst_core_n),
     .tree_rst_n (reset_fetch_n),
     .enable     (axi_port_enable)
   );
 
   twc_port_enable u_stream_port_enable (
     .clk        (clk_core),
-    .rst_n      (core_reset_sync_n),
+    .rst_n      (rst_core_n),
     .tree_rst_n (reset_collector_n),
     .enable     (stream_port_enable)
   );
 
   twc_port_enable u_apb_port_enable (
     .clk        (clk_apb),
-    .rst_n      (apb_reset_sync_n),
+    .rst_n      (rst_apb_n),
     .tree_rst_n (apb_reset_n),
     .enable     (apb_port_enable)
   );

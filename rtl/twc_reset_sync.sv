@@ -8,12 +8,8 @@ module twc_reset_sync (
   output logic rst_sync_n
 );
 
-  // The output clears the port enables asynchronously and feeds the reset
-  // tree synchronously
   logic stage_first;
-  /* verilator lint_off SYNCASYNCNET */
   logic stage_second;
-  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

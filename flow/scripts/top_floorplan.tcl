@@ -143,29 +143,38 @@ set mesh_cells       [unit_cells twc_mesh_setup]
 set collector_cells  [unit_cells twc_output_collector]
 set register_cells   [unit_cells twc_register_file]
 
-# Fetch engine at the centre of the north band, wide enough for 45% of its
-# cells' area and never narrower than the AXI pin row above it.
+# Global placement keeps every cell that is not a region's own out of it. The
+# fetch engine and mesh setup regions therefore leave a strip of 14 um along
+# the slices' north edges for the registers that face the slice ports (fill
+# and pair repeaters, reset and credit stages), which sit above their slice.
+# With the regions down to the slice edges, the repeaters of slices 1 to 3 had
+# no room above their slices and were pushed about 200 um away, which doubled
+# the wire length in global placement and made it diverge (GPL-0307).
+set port_strip       [um 14]
+set region_south     [expr {$band_south + $port_strip}]
+set region_height    [expr {$die_height - $region_south}]
+
+# Regions are sized for their synthesized cells to fill 35% of them, leaving
+# room for scan flops and repair buffers.
+set region_fill      0.35
+
+# Fetch engine at the centre of the north band, never narrower than the AXI pin
+# row above it.
 set axi_pitch        288
 set axi_ports        [lsort -dictionary [lmap term [$block getBTerms] {
   expr {[string match axi_* [$term getName]] ? [$term getName] : [continue]} }]]
 set axi_span         [expr {[llength $axi_ports] * $axi_pitch}]
-set band_height      [expr {$die_height - $band_south}]
-set fetch_width      [expr {max($axi_span, round([cell_area $fetch_cells] / 0.45 / $band_height))}]
+set fetch_width      [expr {max($axi_span, round([cell_area $fetch_cells] / $region_fill / $region_height))}]
 set fetch_x1         [snap [expr {$die_centre - $fetch_width / 2}] $site_width]
 set fetch_x2         [snap [expr {$die_centre + $fetch_width / 2}] $site_width]
+make_region twc_fetch_engine [list [list $fetch_x1 $region_south $fetch_x2 $die_height]] $fetch_cells
 
-make_region twc_fetch_engine [list [list $fetch_x1 $band_south $fetch_x2 $die_height]] $fetch_cells
-
-# Global placement keeps every cell outside a region that is not its own out
-# of it, so the regions leave room for the top's own logic (fill and pair
-# repeaters, crossings, reset trees): the north band east of the fetch engine
-# and west of the mesh setup, the northeast corner and the west column above
-# the register file.
-
-# Mesh setup just west of the fetch engine, sized like it
-set mesh_width       [expr {round([cell_area $mesh_cells] / 0.45 / $band_height)}]
-set mesh_x1          [snap [expr {$fetch_x1 - $mesh_width}] $site_width]
-make_region twc_mesh_setup [list [list $mesh_x1 $band_south $fetch_x1 $die_height]] $mesh_cells
+# Mesh setup over the rest of the band west of the fetch engine
+set mesh_x1          [snap $slice_x0 $site_width]
+if {[cell_area $mesh_cells] / (double($fetch_x1 - $mesh_x1) * $region_height) > 0.45} {
+  error "the mesh setup region west of the fetch engine is too small"
+}
+make_region twc_mesh_setup [list [list $mesh_x1 $region_south $fetch_x1 $die_height]] $mesh_cells
 
 # Output collector in the east band, beside the stream pins
 make_region twc_output_collector [list [list $east_edge 0 $die_width $band_south]] $collector_cells
@@ -173,7 +182,7 @@ make_region twc_output_collector [list [list $east_edge 0 $die_width $band_south
 # Register file at the southwest corner beside the APB pins, never shorter than
 # the pin row
 set west_width       [expr {$west_edge}]
-set register_height  [expr {max([um 60], round([cell_area $register_cells] / 0.45 / $west_width))}]
+set register_height  [expr {max([um 60], round([cell_area $register_cells] / $region_fill / $west_width))}]
 set register_y2      [snap $register_height $row_height]
 make_region twc_register_file [list [list 0 0 $west_edge $register_y2]] $register_cells
 
@@ -358,8 +367,8 @@ line die 0 0 $die_width $die_height
 line north_band 0 $slice_height $die_width $die_height
 line west_column 0 0 $slice_x0 $slice_height
 line east_band $slice_row_end 0 $die_width $slice_height
-line fetch_engine_region $fetch_x1 $band_south $fetch_x2 $die_height
-line mesh_setup_region $mesh_x1 $band_south $fetch_x1 $die_height
+line fetch_engine_region $fetch_x1 $region_south $fetch_x2 $die_height
+line mesh_setup_region $mesh_x1 $region_south $fetch_x1 $die_height
 line collector_region $east_edge 0 $die_width $band_south
 line register_file_region 0 0 $west_edge $register_y2
 set index 0

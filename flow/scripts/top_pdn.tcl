@@ -68,7 +68,7 @@ puts "pdngen end [clock format [clock seconds] -format %T]"
 
 # One VDD and one VSS bump every 50 um in each direction, VSS offset by half a
 # pitch in both. Each is modelled as a 16 um pad: its feed points are spread
-# along the M9 straps that it covers, every 2 um.
+# along the M9 straps that it covers, every 4 um.
 set pad 16.0
 set bumps [open $top_dir/3_pdn_bumps.csv w]
 puts $bumps "net,x_um,y_um"
@@ -79,7 +79,7 @@ foreach net {VDD VSS} first {25.0 50.0} {
     for {set y $first} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       incr count($net)
       foreach strap $pad_straps {
-        for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2} {set dy [expr {$dy + 2.0}]} {
+        for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2} {set dy [expr {$dy + 4.0}]} {
           puts $bumps [format "%s,%.3f,%.3f" $net [expr {$x + $strap}] [expr {$y + $dy}]]
         }
       }

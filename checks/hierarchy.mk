@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------------------
+# hierarchy.mk: targets checked across the slice and the top
+# ------------------------------------------------------------------------------
+
+REPO_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD          ?= $(REPO_ROOT)/build
+FLOW_HOME      ?= /opt/orfs/flow
+PYTHON         ?= python3
+OPENROAD       ?= openroad
+STA            ?= sta
+HIER_CHECKS    := $(REPO_ROOT)/checks
+HIER_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
+
+# Signoff output folders of the two levels, and scratch
+HIER_TOP_RUN   ?= $(BUILD)/signoff_top
+HIER_SLICE_RUN ?= $(BUILD)/signoff_slice
+HIER_WORK      ?= $(BUILD)/checks_hier
+HIER_THREADS   ?= 3
+
+# Targets of the specification
+FLAT_MIN_SLACK_PS         ?= 0
+FLAT_CORNERS              ?= SS FF
+CLOCK_INSERTION_LIMIT_PS  ?= 595
+CLOCK_SKEW_LIMIT_PS       ?= 100
+SLVT_LIMIT_PCT            ?= 28
+UTILIZATION_TARGET_PCT    ?= 47
+UTILIZATION_TOLERANCE_PCT ?= 2
+CHANNEL_LIMIT_UM          ?= 12
+IR_TOTAL_PCT              ?= 3
+IR_TOP_PCT                ?= 2.5
+IR_SLICE_PCT              ?= 0.5
+
+HIER_ENV = REPO_ROOT=$(REPO_ROOT) FLOW_HOME=$(FLOW_HOME) STA=$(STA) HIER_THREADS=$(HIER_THREADS) \
+           HIER_TOP_RUN=$(abspath $(HIER_TOP_RUN)) HIER_SLICE_RUN=$(abspath $(HIER_SLICE_RUN)) \
+           HIER_WORK=$(abspath $(HIER_WORK))
+HIER_RUNS = --top-run $(HIER_TOP_RUN) --slice-run $(HIER_SLICE_RUN)
+
+HIERARCHY_CHECKS := check-flat-timing check-clock-tree check-slvt-share check-floorplan-targets check-ir-levels
+
+.PHONY: check-hierarchy check-hierarchy-negative $(HIERARCHY_CHECKS)
+
+# Every check runs and prints its verdict, and any failure fails the whole.
+check-hierarchy:
+	@failed=""; \
+	for check in $(HIERARCHY_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hierarchy checks failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Flat setup and hold, one sta session for each mode and corner
+check-flat-timing:
+	@mkdir -p $(HIER_WORK)
+	@$(HIER_ENV) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS) \
+	  $(STA) -no_init -no_splash -exit $(HIER_CHECKS)/flat_timing.tcl
+
+# Insertion and skew of the flat clock trees at SS. The session's warnings stay
+# in the log.
+check-clock-tree:
+	@mkdir -p $(HIER_WORK)
+	@$(HIER_ENV) CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  $(STA) -no_init -no_splash -threads $(HIER_THREADS) -exit $(HIER_CHECKS)/clock_tree.tcl \
+	  > $(HIER_WORK)/clock_tree.log 2>&1; status=$$?; \
+	grep -v '^Warning' $(HIER_WORK)/clock_tree.log; \
+	grep -q '^clock_tree: ' $(HIER_WORK)/clock_tree.log || \
+	  { echo "clock_tree: FAIL no verdict, see $(HIER_WORK)/clock_tree.log"; status=1; }; \
+	exit $$status
+
+check-slvt-share:
+	@$(PYTHON) $(HIER_CHECKS)/slvt_share.py $(HIER_RUNS) --limit-pct $(SLVT_LIMIT_PCT)
+
+# Slice utilization and channels, from the routed databases
+check-floorplan-targets:
+	@$(HIER_ENV) UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
+	  CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(OPENROAD) -no_init -no_splash -threads 1 -exit $(HIER_CHECKS)/floorplan_targets.tcl
+
+# Static IR drop of each level from its signoff report
+check-ir-levels:
+	@$(PYTHON) $(HIER_CHECKS)/ir_levels.py $(HIER_RUNS) --total-pct $(IR_TOTAL_PCT) --top-pct $(IR_TOP_PCT) --slice-pct $(IR_SLICE_PCT)
+
+# ------------------------------------------------------------------------------
+# Negative cases
+# ------------------------------------------------------------------------------
+
+# Each check must fail (status 1) with the verdict that names its bad input: a
+# missing run folder for the two timing sessions, whose real inputs take an hour
+# to time, and a limit set to zero for the others.
+HIER_ABSENT = $(abspath $(HIER_WORK))/absent_run
+
+define hier_negative
+	@$(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $(1) $(2) > $(HIER_WORK)/$(1)-negative.log 2>&1; \
+	status=$$?; grep -E '^[a-z_]+: (PASS|FAIL)' $(HIER_WORK)/$(1)-negative.log; \
+	if [ $$status -ne 2 ] || ! grep -qE '$(3)' $(HIER_WORK)/$(1)-negative.log; then \
+	  echo "$(1) negative: FAIL, see $(HIER_WORK)/$(1)-negative.log"; exit 1; \
+	fi; \
+	echo "$(1) negative: PASS"
+endef
+
+check-hierarchy-negative:
+	@mkdir -p $(HIER_WORK)
+	$(call hier_negative,check-flat-timing,HIER_TOP_RUN=$(HIER_ABSENT),^flat_timing: FAIL .*missing top netlist)
+	$(call hier_negative,check-clock-tree,HIER_TOP_RUN=$(HIER_ABSENT),^clock_tree: FAIL missing top netlist)
+	$(call hier_negative,check-slvt-share,SLVT_LIMIT_PCT=0,^slvt_share: FAIL .*at most 0%)
+	$(call hier_negative,check-floorplan-targets,CHANNEL_LIMIT_UM=0,^floorplan_targets: FAIL .*channel of)
+	$(call hier_negative,check-ir-levels,IR_TOTAL_PCT=0,^ir_levels: FAIL .*sum)
