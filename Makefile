@@ -20,9 +20,12 @@ export QT_QPA_PLATFORM = offscreen
 # ------------------------------------------------------------------------------
 
 SLICE_DIR     ?= $(BUILD)/twc_slice
-SLICE_VERILOG ?= $(sort $(wildcard $(REPO_ROOT)/rtl/*.sv))
+# The slice's own sources, as its design file lists them, so that a change to
+# the top's RTL leaves the slice's databases standing.
+SLICE_VERILOG ?= $(addprefix $(REPO_ROOT)/,$(shell $(PYTHON) -c \
+	"import json; print(' '.join(json.load(open('$(REPO_ROOT)/designs/twc_slice.json'))['files']))"))
 SLICE_SCRIPTS := $(REPO_ROOT)/flow/scripts
-SLICE_SDC     := $(wildcard $(REPO_ROOT)/constraints/twc_slice_*.sdc)
+SLICE_SDC     := $(filter-out %_views.sdc,$(wildcard $(REPO_ROOT)/constraints/twc_slice_*.sdc))
 
 export SLICE_DIR
 
@@ -36,18 +39,19 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SLICE_VERILOG="$(SLICE_VERILOG)" REPO_ROOT=$(REPO_ROOT) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" NUM_CORES=$(THREADS)
 
-# Each stage runs in its own session and logs beside its database.
+# Each stage runs in its own session and logs beside its database. A third
+# argument sets the session's environment.
 define slice_stage
 	@mkdir -p $(SLICE_DIR)
 	@echo "== $(1)"
-	@/usr/bin/time -f "$(1) %e s %M kB" -o $(SLICE_DIR)/$(1).time \
+	@$(3) /usr/bin/time -f "$(1) %e s %M kB" -o $(SLICE_DIR)/$(1).time \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/$(2) \
 		> $(SLICE_DIR)/$(1).log 2>&1 || (tail -30 $(SLICE_DIR)/$(1).log; exit 1)
 	@tail -4 $(SLICE_DIR)/$(1).log; cat $(SLICE_DIR)/$(1).time
 endef
 
 .PHONY: ci slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
-	slice-cts slice-route slice-finish slice-clean
+	slice-cts slice-groute slice-route slice-finish slice-clean
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -84,28 +88,61 @@ slice-check: $(SLICE_DIR)/5_place.odb
 slice-flowcheck: $(SLICE_DIR)/5_place.odb
 	CHECK_DB=5_place.odb $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/check_flow.tcl
 
-# Abstract and timing models for the top, one session per corner
-slice-views: $(SLICE_DIR)/twc_slice.lef $(SLICE_DIR)/twc_slice_fast.lib
-
-$(SLICE_DIR)/twc_slice.lef $(SLICE_DIR)/twc_slice_slow.lib: $(SLICE_DIR)/5_place.odb $(SLICE_SCRIPTS)/slice_views.tcl
-	VIEW_DB=5_place.odb SLICE_CORNER=SS $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl > $(SLICE_DIR)/views_slow.log 2>&1 || (tail -20 $(SLICE_DIR)/views_slow.log; exit 1)
-
-$(SLICE_DIR)/twc_slice_fast.lib: $(SLICE_DIR)/twc_slice_slow.lib
-	VIEW_DB=5_place.odb SLICE_CORNER=FF $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl > $(SLICE_DIR)/views_fast.log 2>&1 || (tail -20 $(SLICE_DIR)/views_fast.log; exit 1)
-
-# Later stages read the previous database the same way, once their scripts exist.
 slice-cts:    $(SLICE_DIR)/6_cts.odb
+slice-groute: $(SLICE_DIR)/7_1_global_route.odb
 slice-route:  $(SLICE_DIR)/7_route.odb
-slice-finish: $(SLICE_DIR)/8_finish.odb
+slice-finish: $(SLICE_DIR)/8_finish.odb $(SLICE_DIR)/8_finish.gds
 
-$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/5_place.odb $(wildcard $(SLICE_SCRIPTS)/slice_cts.tcl)
+$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/5_place.odb $(SLICE_SCRIPTS)/slice_cts.tcl $(SLICE_SCRIPTS)/slice_load.tcl
 	$(call slice_stage,6_cts,slice_cts.tcl)
 
-$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/6_cts.odb $(wildcard $(SLICE_SCRIPTS)/slice_route.tcl)
-	$(call slice_stage,7_route,slice_route.tcl)
+# Global route is judged before detailed routing starts.
+$(SLICE_DIR)/7_1_global_route.odb: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/slice_route.tcl
+	$(call slice_stage,7_1_global_route,slice_route.tcl,SLICE_ROUTE_STEP=global)
 
-$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_route.odb $(wildcard $(SLICE_SCRIPTS)/slice_finish.tcl)
+$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_1_global_route.odb
+	$(call slice_stage,7_route,slice_route.tcl,SLICE_ROUTE_STEP=detailed)
+
+$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_finish.tcl
 	$(call slice_stage,8_finish,slice_finish.tcl)
+
+# GDS
+# The technology file lists the LEFs relative to the DEF's folder, so it is
+# made there. The platform has no layout of fakeram_256x64, which stays empty.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_IN   := $(foreach tag,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+SLICE_LEF_IN   := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(SLICE_PLATFORM)/lef/fakeram_256x64.lef
+
+$(SLICE_DIR)/8_finish.gds: $(SLICE_DIR)/8_finish.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_LEF_IN) --reference-dir $(SLICE_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=twc_slice \
+		-rd in_def=$(SLICE_DIR)/8_finish.def -rd in_files="$(SLICE_GDS_IN)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/8_finish_gds.log 2>&1 \
+		|| (tail -20 $(SLICE_DIR)/8_finish_gds.log; exit 1)
+	@tail -3 $(SLICE_DIR)/8_finish_gds.log
+
+# Abstract and timing models for the top, from the routed slice, one session
+# per corner. The top flow reads the slow and fast names.
+SLICE_CORNERS := SS TT FF
+slice-views: $(SLICE_DIR)/twc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/twc_slice_$(corner).lib) \
+	$(SLICE_DIR)/twc_slice_slow.lib $(SLICE_DIR)/twc_slice_fast.lib
+
+$(SLICE_DIR)/twc_slice_%.lib: $(SLICE_DIR)/8_finish.odb $(SLICE_SCRIPTS)/slice_views.tcl \
+		$(REPO_ROOT)/constraints/twc_slice_views.sdc $(SLICE_SDC)
+	SLICE_CORNER=$* $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl \
+		> $(SLICE_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_DIR)/views_$*.log; exit 1)
+
+$(SLICE_DIR)/twc_slice.lef: $(SLICE_DIR)/twc_slice_SS.lib ;
+
+$(SLICE_DIR)/twc_slice_slow.lib: $(SLICE_DIR)/twc_slice_SS.lib
+	cp $< $@
+
+$(SLICE_DIR)/twc_slice_fast.lib: $(SLICE_DIR)/twc_slice_FF.lib
+	cp $< $@
 
 slice-clean:
 	rm -rf $(SLICE_DIR)
@@ -115,6 +152,13 @@ slice-clean:
 # ------------------------------------------------------------------------------
 
 -include $(REPO_ROOT)/flow/top.mk
+
+# ------------------------------------------------------------------------------
+# Project checks beside sign-off
+# ------------------------------------------------------------------------------
+
+include $(REPO_ROOT)/checks/checks.mk
+include $(REPO_ROOT)/checks/hierarchy.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

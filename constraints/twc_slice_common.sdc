@@ -4,7 +4,10 @@
 # Units are those of the ASAP7 libraries: ps and fF.
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing models are written with undriven_inputs set.
+if {![info exists undriven_inputs] || !$undriven_inputs} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

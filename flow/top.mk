@@ -67,6 +67,65 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(REPO_ROOT)/flow/scripts/top_p
 $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb $(REPO_ROOT)/flow/scripts/top_scan.tcl $(SCAN_INSERT)
 	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_scan.tcl > $(TOP_DIR)/4_scan.log 2>&1 || { tail -40 $(TOP_DIR)/4_scan.log; exit 1; }
 
-$(TOP_DIR)/5_place.odb: $(TOP_DIR)/4_scan.odb $(REPO_ROOT)/flow/scripts/top_place.tcl $(SCAN_INSERT) $(REPO_ROOT)/constraints/ohrid_twc_func.sdc
-	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_place.log; exit 1; }
+$(TOP_DIR)/5_1_global_place.odb: $(TOP_DIR)/4_scan.odb $(REPO_ROOT)/flow/scripts/top_place.tcl $(SCAN_INSERT) $(REPO_ROOT)/constraints/ohrid_twc_func.sdc
+	TOP_PLACE_STEP=global $(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_1_global_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_1_global_place.log; exit 1; }
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global_place.odb
+	TOP_PLACE_STEP=repair $(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_place.log; exit 1; }
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+
+.PHONY: top-cts top-groute top-route top-finish
+
+top-cts:    $(TOP_DIR)/6_cts.odb
+top-groute: $(TOP_DIR)/7_1_global_route.odb
+top-route:  $(TOP_DIR)/7_route.odb
+top-finish: $(TOP_DIR)/8_finish.odb $(TOP_DIR)/8_finish.gds
+
+TOP_SCRIPTS := $(REPO_ROOT)/flow/scripts
+
+# One session a stage, logged and timed beside its database
+define top_stage
+	$(TOP_ENV) $(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_DIR)/$(1).time \
+	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_SCRIPTS)/$(3) \
+	  > $(TOP_DIR)/$(1).log 2>&1 || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }
+	@cat $(TOP_DIR)/$(1).time
+endef
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_setup.tcl \
+    $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,6_cts,,top_cts.tcl)
+
+$(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.tcl
+	$(call top_stage,7_1_global_route,TOP_ROUTE_STEP=global QT_QPA_PLATFORM=offscreen,top_route.tcl)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_1_global_route.odb $(TOP_SCRIPTS)/top_route.tcl
+	$(call top_stage,7_route,TOP_ROUTE_STEP=detailed,top_route.tcl)
+
+$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_finish.tcl
+	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen,top_finish.tcl)
+
+# GDS
+# The technology file lists the LEFs relative to the DEF's folder, so it is
+# made there. The routed slice's GDS is merged where it exists, else the slice
+# stays an empty cell, and the platform has no layout of the SRAM model.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS    ?= $(firstword $(wildcard $(SLICE_VIEWS)/8_finish.gds $(BUILD)/twc_slice/8_finish.gds))
+TOP_GDS_IN   := $(foreach tag,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(SLICE_GDS)
+TOP_LEF_IN   := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(abspath $(SLICE_LEF))
+TOP_GDS_EMPTY := $(if $(SLICE_GDS),fakeram_256x64,(twc_slice|fakeram_256x64))
+
+$(TOP_DIR)/8_finish.gds: $(TOP_DIR)/8_finish.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEF_IN) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=ohrid_twc \
+	  -rd in_def=$(TOP_DIR)/8_finish.def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/8_finish_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/8_finish_gds.log; exit 1; }
+	@echo "slice GDS: $(if $(SLICE_GDS),$(SLICE_GDS),none, slice left empty)"
+	@tail -3 $(TOP_DIR)/8_finish_gds.log

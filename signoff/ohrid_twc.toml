@@ -2,7 +2,7 @@
 # ohrid_twc.toml: sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = "signoff/ohrid_twc.limits.toml"
+include = ["signoff/ohrid_twc.limits.toml", "signoff/ohrid_twc_bumps.toml"]
 design  = "designs/ohrid_twc.json"
 patience = 6
 

@@ -1,21 +1,20 @@
 # ------------------------------------------------------------------------------
 # slice_views.tcl: abstract and timing model of the slice for the top
 # ------------------------------------------------------------------------------
-# One session per corner, because a session with several corners gives every
-# view the slow clock-to-output. The views come from the latest slice database.
+# One session per corner (SLICE_CORNER), because a session with several corners
+# gives every view the slow clock-to-output.
 
-set slice_input $::env(VIEW_DB)
+set slice_input 8_finish.odb
 source [file join [file dirname [info script]] slice_load.tcl]
-read_sdc $repo_root/constraints/twc_slice_func.sdc
 
-# The model still counts the SDC's port driver into its input arcs (about
-# 25 ps); views for sign-off of the top are to be written from the routed
-# slice with a constraint file that has no driving cell.
-estimate_parasitics -placement
+# Routed parasitics and the constraints without input drivers
+read_spef $slice_dir/8_finish.spef
+set ::clock_tree_built 1
+read_sdc $repo_root/constraints/twc_slice_views.sdc
+set_propagated_clock [all_clocks]
 
 # Views
-set corner_name [expr {$slice_corner eq "SS" ? "slow" : "fast"}]
-write_timing_model -library_name twc_slice_$corner_name $slice_dir/twc_slice_$corner_name.lib
+write_timing_model -library_name twc_slice_$slice_corner $slice_dir/twc_slice_$slice_corner.lib
 if {$slice_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $slice_dir/twc_slice.lef
 }

@@ -292,7 +292,9 @@ foreach name $apb_order {
 if {$y > [um 60]} { error "west-edge pins reach [expr {$y / 1000.0}] um from the corner" }
 
 # AXI4-Stream on the east edge over its full height, lane by lane from the
-# south, handshake in the middle, alternating M4 and M6.
+# north, handshake in the middle, alternating M4 and M6. Lane i carries slice
+# i, so the lane of the westernmost slice, whose pairs travel farthest along
+# the north band, has its pins at the top of the east edge.
 set stream_order {}
 for {set lane 0} {$lane < 8} {incr lane} {
   if {$lane == 4} { lappend stream_order axis_tvalid axis_tready }
@@ -305,7 +307,7 @@ set step [expr {double($die_height - 2 * $margin) / ([llength $stream_order] - 1
 set index 0
 foreach name $stream_order {
   set layer [expr {$index % 2 ? "M6" : "M4"}]
-  put_pin $name $layer $die_width [on_track $layer [expr {round($margin + $index * $step)}]]
+  put_pin $name $layer $die_width [on_track $layer [expr {round($die_height - $margin - $index * $step)}]]
   incr index
 }
 

@@ -2,8 +2,12 @@
 # top_place.tcl: placement, repair and placed timing of the top level
 # ------------------------------------------------------------------------------
 
+# Two sessions, chosen by TOP_PLACE_STEP: global (4_scan.odb to
+# 5_1_global_place.odb, with the chains stitched), then repair (on to
+# 5_place.odb).
+set place_step $::env(TOP_PLACE_STEP)
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/4_scan.odb
+read_db $top_dir/[dict get {global 4_scan.odb repair 5_1_global_place.odb} $place_step]
 source $platform_dir/liberty_suppressions.tcl
 
 set block [ord::get_db_block]
@@ -11,6 +15,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 set_parasitics
+
+# The top's critical nets cross the die, and the global router takes them to
+# M4 and M6 along the north band and M5 and M7 down the bands. Signal wires are
+# estimated at the mean of those layers (16 ohm/um) instead of the platform's
+# 32 ohm/um, which gave up to 300 ps on each 250 um stretch of the pair path.
+set_wire_rc -signal -h_resistance 1.61e-2 -h_capacitance 1.83e-1 -v_resistance 1.59e-2 -v_capacitance 1.59e-1
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*} {
   set_dont_use [get_lib_cells */$pattern]
@@ -18,14 +28,21 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*} {
 
 read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
 
+if {$place_step eq "global"} {
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
 # Timing-driven placement keeps no resizer change, so that the netlist that the
 # chains are stitched on is still the synthesized one.
+# The scan enable's net has 12,500 loads, and the placer's trial buffering of
+# it took ten minutes at each timing-driven step. It is left out of that
+# buffering and buffered after placement.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 \
   -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
 puts "global placement done after [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
@@ -56,6 +73,8 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
 write_db $top_dir/5_1_global_place.odb
+exit
+}
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
@@ -107,15 +126,62 @@ proc pull_into_bands {} {
   puts "pull_into_bands: $moved cells"
 }
 
+# The scan enable reaches all 12,500 scan flops. As one net its parasitic
+# tree is reduced again at every step of repair_design, which then ran for
+# over 15 minutes without progress. It is first given one buffer for each
+# 40 um square that holds its loads, at their centroid.
+proc buffer_by_area {net_name cell bin_um} {
+  set net [$::block findNet $net_name]
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set key [list [expr {int($x / ($bin_um * $::dbu))}] [expr {int($y / ($bin_um * $::dbu))}]]
+    dict lappend bins $key [list [$iterm getInst] [$iterm getMTerm] $x $y]
+  }
+  set count 0
+  dict for {key loads} $bins {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load inst mterm x y
+      lappend pins [get_pins "[$inst getName]/[$mterm getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {double($sum_x) / [llength $loads] / $::dbu}]
+    set y [expr {double($sum_y) / [llength $loads] / $::dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name scan_enable_buffer_$count -net_name scan_enable_$count
+    incr count
+  }
+  puts "buffer_by_area: $net_name split over $count buffers"
+}
+
 release_regions
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+buffer_by_area [[[$port_buffer findITerm Y] getNet] getName] BUFx4f_ASAP7_75t_R 40
+# Each move into the bands can leave a long wire behind a buffer (one of
+# 490 um gave -1.87 ns on the pair path of slice 0 to the collector), so
+# repair_design runs again after every legalization, on the cells' new places.
+proc repair_in_bands {} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  pull_into_bands
+  detailed_placement
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 pull_into_bands
 detailed_placement
+repair_in_bands
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 5
 pull_into_bands
 detailed_placement
+repair_in_bands
 check_placement -verbose
 puts "repair done after [expr {[clock seconds] - $start}] s"
 

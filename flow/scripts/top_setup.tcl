@@ -31,3 +31,189 @@ proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 }
+
+# ------------------------------------------------------------------------------
+# Settings from the clock tree on
+# ------------------------------------------------------------------------------
+
+# Clock nets route on M5 to M7, so their horizontal runs, the trunk's along
+# the north band among them, take M6. The trunk's rule doubles the width on M6
+# and M7, and clock wires are estimated at half the platform's resistance of
+# those layers (M6 11.9, M7 12.5 ohm/um): the trunk sets the balance between
+# the taps, the short leaf nets matter little.
+proc top_settings {} {
+  set_parasitics
+  set_wire_rc -clock -h_resistance 5.93e-3 -h_capacitance 1.76e-1 -v_resistance 6.27e-3 -v_capacitance 1.47e-1
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*} {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+  set_cmd_units -time ps
+}
+
+# ------------------------------------------------------------------------------
+# Slice insertion
+# ------------------------------------------------------------------------------
+
+# The slice's own insertion, from the clock-tree-path arcs of its views:
+# {earliest latest} register arrival behind its clock pin, in ps.
+proc view_insertion {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $kind]
+    if {![regexp $pattern $text -> value($kind)]} {
+      error "$file has no ${kind}_clock_tree_path arc on the slice clock pin"
+    }
+  }
+  list $value(min) $value(max)
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Register arrivals (midway between early and late) in ps, by instance. The
+# wires are estimated again from placement or global route, or else taken as
+# they stand (extracted).
+proc measure_registers {{estimate -placement}} {
+  global arrival
+  array unset arrival
+  if {$estimate ne ""} { estimate_parasitics $estimate }
+  dict for {clock pins} [::clock_arrival::latencies twc_slice] {
+    dict for {pin corners} $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      dict for {corner time} $corners {
+        set arrival($corner,$name) [sta::time_sta_ui $time]
+        set arrival(clock,$name) $clock
+      }
+    }
+  }
+}
+
+# Arrival at each slice clock pin, in ps, by slice instance
+proc slice_arrivals {corner} {
+  set result {}
+  foreach cell [get_cells -filter "ref_name == twc_slice" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk_core"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set result [[sta::sta_to_db_inst $cell] getName] [sta::time_sta_ui [dict get $times clk_core $corner]]
+  }
+  return $result
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# ------------------------------------------------------------------------------
+# Clock and stage reports
+# ------------------------------------------------------------------------------
+
+# Arrivals at both corners across the hierarchy: the slice pins, the top's
+# registers, and the slice registers implied by the slice's own insertion.
+proc clock_report {title file {estimate -placement}} {
+  global arrival slice_insertion
+  measure_registers $estimate
+  set report [open $file a]
+  puts $report "$title\n"
+  foreach corner {slow fast} {
+    lassign $slice_insertion($corner) early late
+    set pins [slice_arrivals $corner]
+    puts $report [format "%s corner, slice insertion %.1f to %.1f ps" $corner $early $late]
+    puts $report [format "  %-26s %8s %14s %14s" slice pin_ps registers_from registers_to]
+    set low {}
+    set high {}
+    dict for {name time} $pins {
+      puts $report [format "  %-26s %8.1f %14.1f %14.1f" $name $time [expr {$time + $early}] [expr {$time + $late}]]
+      lappend low  [expr {$time + $early}]
+      lappend high [expr {$time + $late}]
+    }
+    foreach clock {clk_core clk_apb} {
+      set times {}
+      foreach key [array names arrival clock,*] {
+        if {$arrival($key) eq $clock} { lappend times $arrival($corner,[string range $key 6 end]) }
+      }
+      if {![llength $times]} continue
+      set times [lsort -real $times]
+      puts $report [format "  %-26s min %7.1f  max %7.1f  mean %7.1f  (%d registers)" "top $clock" \
+        [lindex $times 0] [lindex $times end] [mean $times] [llength $times]]
+      if {$clock eq "clk_core"} {
+        lappend low  [lindex $times 0]
+        lappend high [lindex $times end]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$low]
+    set latest   [tcl::mathfunc::max {*}$high]
+    puts $report [format "  clk_core across the hierarchy: %.1f to %.1f ps, skew %.1f ps\n" \
+      $earliest $latest [expr {$latest - $earliest}]]
+  }
+  close $report
+}
+
+# Cells and worst slack of both corners, printed and written to NAME_summary.txt
+proc stage_summary {name} {
+  set report [open $::top_dir/${name}_summary.txt w]
+  set cells 0
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}]
+  }
+  set lines [list [format "Cells                 %d (std cells with taps), %.1f um2" $cells $area]]
+  foreach corner {slow fast} {
+    foreach {side label} {max Setup min Hold} {
+      lappend lines [format "%-5s at %-4s         WNS %7.1f ps  TNS %9.1f ps" $label $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
+    }
+  }
+  foreach line $lines {
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
+# ------------------------------------------------------------------------------
+# Cells over the slice row
+# ------------------------------------------------------------------------------
+
+# Repair puts new cells on the straight line between their pins, over a slice
+# or a channel too, where no row is, and the legalizer searches only nearby.
+# Each such cell first moves to the nearest band edge: north, west or east.
+proc move_into_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west {}
+  set east {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "twc_slice"} continue
+    set box [$inst getBBox]
+    set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+    set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+    set top  [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+  }
+  set margin [expr {round(1.5 * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $west || $x >= $east || $y >= $top} continue
+    set to_north [expr {$top + $margin - $y}]
+    set to_west  [expr {$x + $width - $west + $margin}]
+    set to_east  [expr {$east + $margin - $x}]
+    if {$to_north <= $to_west && $to_north <= $to_east} {
+      $inst setLocation $x [expr {$top + $margin}]
+    } elseif {$to_west <= $to_east} {
+      $inst setLocation [expr {$west - $width - $margin}] $y
+    } else {
+      $inst setLocation [expr {$east + $margin}] $y
+    }
+    incr moved
+  }
+  puts "move_into_bands: $moved cells"
+}

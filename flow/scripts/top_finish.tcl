@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# top_finish.tcl: fill, hand-off files and final timing of the top
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $top_dir/7_route.odb
+source $platform_dir/liberty_suppressions.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+top_settings
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Fillers only: the decap cells carry M1 shapes that the routed pin wiring
+# has not been kept clear of.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------------------------
+
+# These are written ahead of extraction, which drops the router's patches.
+write_db      $top_dir/8_finish.odb
+write_def     $top_dir/8_finish.def
+write_verilog $top_dir/8_finish.v
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/8_finish.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/8_finish.spef
+}
+
+# ------------------------------------------------------------------------------
+# Final timing
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
+set_propagated_clock [all_clocks]
+stage_summary 8_finish
+
+set slice_insertion(slow) [view_insertion $::env(SLICE_LIB_SLOW)]
+set slice_insertion(fast) [view_insertion $::env(SLICE_LIB_FAST)]
+set clock_file $top_dir/8_finish_clock.rpt
+file delete $clock_file
+clock_report "Clock tree on extracted wires" $clock_file ""
+
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/8_finish_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/8_finish_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/8_finish_drv.rpt
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+# Supply nets are hidden, because at this scale their straps cover the cells.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $top_dir/8_finish.png
+puts "Run time [expr {[clock seconds] - $start}] s"

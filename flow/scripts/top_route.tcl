@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------------------
+# top_route.tcl: global route, repair and detailed route of the top
+# ------------------------------------------------------------------------------
+# Two sessions, chosen by TOP_ROUTE_STEP: global (6_cts.odb to
+# 7_1_global_route.odb), judged before detailed (on to 7_route.odb).
+
+source [file join [file dirname [info script]] top_setup.tcl]
+set route_step $::env(TOP_ROUTE_STEP)
+read_db $top_dir/[dict get {global 6_cts.odb detailed 7_1_global_route.odb} $route_step]
+source $platform_dir/liberty_suppressions.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+top_settings
+
+# The port budgets' reference register is chosen on wire estimates.
+estimate_parasitics [expr {$route_step eq "global" ? "-placement" : "-global_routing"}]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
+set_propagated_clock [all_clocks]
+
+proc marker_count {file} {
+  if {![file exists $file]} { return 0 }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+if {$route_step eq "global"} {
+
+  # ----------------------------------------------------------------------------
+  # Global route
+  # ----------------------------------------------------------------------------
+
+  # A quarter of every layer's tracks is kept for the detailed router. M8 and
+  # M9 carry power only.
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  set congestion_report $top_dir/7_1_congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $congestion_report
+  set overflow [marker_count $congestion_report]
+  puts "global route done after [expr {[clock seconds] - $start}] s, $overflow congested gcells"
+
+  # Congestion map
+  # Cells are drawn dimmed under the heat map and nets are hidden.
+  save_image -width 1200 \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
+    -display_option {Heat Maps/Routing Congestion true} \
+    $top_dir/7_1_congestion.png
+
+  if {$overflow} {
+    write_db $top_dir/7_1_global_route_overflow.odb
+    error "global route leaves $overflow congested gcells, see $congestion_report"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Repair on global-route parasitics
+  # ----------------------------------------------------------------------------
+
+  estimate_parasitics -global_routing
+  stage_summary 7_1_global_route_before_repair
+
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10
+
+  # Moved and new cells are legalized and their nets routed again.
+  global_route -start_incremental
+  move_into_bands
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  set overflow [marker_count $congestion_report]
+  check_placement -verbose
+  global_connect
+
+  write_db $top_dir/7_1_global_route.odb
+  estimate_parasitics -global_routing
+  stage_summary 7_1_global_route
+  puts "Global route overflow: $overflow gcells"
+  foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout cap slew} -digits 1 > $top_dir/7_1_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout cap slew} -digits 1 > $top_dir/7_1_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/7_1_global_route_drv.rpt
+  puts "Run time [expr {[clock seconds] - $start}] s"
+  if {$overflow} {
+    error "global route after repair leaves $overflow congested gcells"
+  }
+
+} else {
+
+  # ----------------------------------------------------------------------------
+  # Detailed route
+  # ----------------------------------------------------------------------------
+
+  # The technology LEF has no antenna rules and the library no diode, so the
+  # check runs and finds nothing to repair.
+  check_antennas -report_file $top_dir/7_route_antenna.rpt
+
+  detailed_route \
+    -output_drc $top_dir/7_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  check_antennas -report_file $top_dir/7_route_antenna.rpt
+  write_db $top_dir/7_route.odb
+  puts "Detailed route violations: [marker_count $top_dir/7_route_drc.rpt]"
+  puts "detailed route done after [expr {[clock seconds] - $start}] s"
+
+  # ----------------------------------------------------------------------------
+  # Reports
+  # ----------------------------------------------------------------------------
+
+  # The router's patches are dropped by extraction, so it follows the database.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  stage_summary 7_route
+  puts "Run time [expr {[clock seconds] - $start}] s"
+}
