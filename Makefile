@@ -50,7 +50,7 @@ define slice_stage
 	@tail -4 $(SLICE_DIR)/$(1).log; cat $(SLICE_DIR)/$(1).time
 endef
 
-.PHONY: ci slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
+.PHONY: ci slice-interface slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
 	slice-cts slice-groute slice-route slice-finish slice-clean
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
@@ -137,6 +137,13 @@ $(SLICE_DIR)/twc_slice_%.lib: $(SLICE_DIR)/8_finish.odb $(SLICE_SCRIPTS)/slice_v
 		> $(SLICE_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_DIR)/views_$*.log; exit 1)
 
 $(SLICE_DIR)/twc_slice.lef: $(SLICE_DIR)/twc_slice_SS.lib ;
+
+# Pin views of the placed slice, which are all that the top's synthesis reads
+slice-interface: $(SLICE_DIR)/twc_slice_interface.lib
+
+$(SLICE_DIR)/twc_slice_interface.lib: $(SLICE_DIR)/5_place.odb $(SLICE_SCRIPTS)/slice_interface.tcl
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_interface.tcl \
+		> $(SLICE_DIR)/interface.log 2>&1 || (tail -20 $(SLICE_DIR)/interface.log; exit 1)
 
 $(SLICE_DIR)/twc_slice_slow.lib: $(SLICE_DIR)/twc_slice_SS.lib
 	cp $< $@

@@ -21,6 +21,8 @@ SLICE_VIEWS    ?= $(BUILD)/twc_slice
 SLICE_LEF      ?= $(SLICE_VIEWS)/twc_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/twc_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/twc_slice_fast.lib
+SLICE_LIB_PINS ?= $(SLICE_VIEWS)/twc_slice_interface.lib
+SLICE_LEF_PINS ?= $(SLICE_VIEWS)/twc_slice_interface.lef
 
 # DFFHQx4 has no scan twin, and the platform's list is replaced on the command
 # line only.
@@ -40,12 +42,13 @@ TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THRE
 
 top-synth: $(TOP_DIR)/1_synth.v
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL_FILES) $(REPO_ROOT)/flow/ohrid_twc/config.mk $(SLICE_LEF) $(SLICE_LIB_SLOW)
+# Synthesis needs only the slice's pins, from the placed slice.
+$(TOP_DIR)/1_synth.v: $(TOP_RTL_FILES) $(REPO_ROOT)/flow/ohrid_twc/config.mk $(SLICE_LIB_PINS)
 	mkdir -p $(TOP_DIR)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO_ROOT)/flow/ohrid_twc/config.mk \
 	  WORK_HOME=$(abspath $(TOP_DIR))/orfs PROJECT_DIR=$(REPO_ROOT) NUM_CORES=$(TOP_THREADS) \
 	  NUM_SLICES=$(NUM_SLICES) TOP_RTL="$(abspath $(TOP_RTL_FILES))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	  SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) synth
+	  SLICE_LEF=$(abspath $(SLICE_LEF_PINS)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_PINS)) synth
 	cp $(TOP_DIR)/orfs/results/asap7/ohrid_twc/base/1_2_yosys.v $@
 	cp $(TOP_DIR)/orfs/reports/asap7/ohrid_twc/base/synth_stat.txt $(TOP_DIR)/1_synth_stat.txt
 
@@ -58,7 +61,8 @@ top-pdn:       $(TOP_DIR)/3_pdn.odb
 top-scan:      $(TOP_DIR)/4_scan.odb
 top-place:     $(TOP_DIR)/5_place.odb
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(REPO_ROOT)/flow/scripts/top_setup.tcl $(REPO_ROOT)/flow/scripts/top_floorplan.tcl
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(REPO_ROOT)/flow/scripts/top_setup.tcl $(REPO_ROOT)/flow/scripts/top_floorplan.tcl \
+    $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/2_floorplan.log; exit 1; }
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(REPO_ROOT)/flow/scripts/top_pdn.tcl

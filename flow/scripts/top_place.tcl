@@ -239,7 +239,8 @@ foreach entry [lsort -integer -index 0 $slices] {
   report_checks -path_delay max -corner slow -to [get_pins $name/fill_data*] \
     -fields {fanout cap} -digits 1 >> $report_file
 }
-set pair_registers [all_fanout -from [get_pins -quiet */pair_*] -endpoints_only -only_cells]
+set pair_registers [get_cells -hierarchical -quiet *u_pair_repeater/data_out*]
+if {![llength $pair_registers]} { error "no pair repeater registers found" }
 report_checks -path_delay max -corner slow -from $pair_registers -group_path_count 3 \
   -fields {fanout cap} -digits 1 >> $report_file
 
