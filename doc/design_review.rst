@@ -84,8 +84,11 @@ passes on the design, and the run records hold the results.
        with 80 ps kept for ECO A.
      - serious
      - Fixed in the plan. The window mapping has its own stage, and the latency
-       rises to 10 cycles (11 once the filter took the spare cycle). The placed
-       slice keeps 85.1 ps on the conflict check at SS (run P2).
+       rises to 10 cycles (11 once the filter took the spare cycle). On the
+       slice of 92.0 x 278.6 um the conflict check keeps 82.2 ps placed (run
+       S3) and 82.4 ps after the clock tree (run C1). The earlier outline kept
+       80.0 ps at global route (run R1), with no margin left; the routed figure
+       is still to come.
      - placed timing of twc_slice, with the conflict check's slack against its
        80 ps reserve
    * - 7
@@ -94,7 +97,9 @@ passes on the design, and the run records hold the results.
        the clock alone needs about 45 mW.
      - serious
      - Fixed in the plan. The 3% is shared as 2.5% for the top and 0.5% for a
-       slice, and each bump is modelled as its 16 um pad on the M9 straps.
+       slice, and each bump is modelled as its 16 um pad on the M9 straps
+       (feed points in signoff/ohrid_twc_bumps.toml). No static IR run has
+       been made yet.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and
@@ -118,7 +123,8 @@ passes on the design, and the run records hold the results.
        last slice about 787 wires meet 683 usable M4 and M6 tracks.
      - moderate
      - Fixed in the plan. Coordinates are sent serially, and the north band is
-       35 um high (die 547 x 283 um).
+       35 um high (die 636.9 x 313.7 um). The top's global route, which
+       confirms the count, has not run yet.
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -126,8 +132,12 @@ passes on the design, and the run records hold the results.
        740 um trunk about 330 ps in RVT.
      - moderate
      - Fixed in the plan. Clock buffers are LVT, the trunk runs on M7 and M6,
-       and the split is 270 ps top, 280 ps slice and 45 ps margin, to be
-       confirmed on a trial tree.
+       and the split is 270 ps top, 280 ps slice and 45 ps margin. The slice's
+       tree takes 272 to 328 ps at SS (run C1), above its share. A trial top
+       tree on a superseded placement reached the slice pins at 306 to 325 ps
+       and the top's registers at 540 to 618 ps, 517 to 650 ps across the
+       hierarchy with 132 ps of skew. The finding stays open until the tree of
+       the current placement meets 595 and 100 ps.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows

@@ -28,9 +28,26 @@ T1    072a346     ohrid_twc  global place     \-        \-      \-     0.19     
                                                                                                    and detailed placement not completed
 B3    072a346     both       bench, mutants   \-        \-      \-     \-        \-   \-           10 of 10 runs pass; workload 619 (596
                                                                                                    over the band); mutants pass
+B4    576042a     ohrid_twc  mutants          \-        \-      \-     \-        \-   \-           pass with 3 survivors, argued equivalent
+                                                                                                   or timing-only (b4_mutant_survivors.rst)
+S3    072a346     twc_slice  placement        -2.4      -2.4    \-     \-        \-   11,583       2:1 outline 92.0 x 278.6 um, 46.1%,
+                                                                                                   conflict check 82.2 ps, 45,608 cells
+C1    072a346     twc_slice  clock tree       -13.5     -130    +7.5   \-        \-   12,097       propagated clocks; insertion 272 to
+                                                                                                   328 ps, conflict check 82.4 ps,
+                                                                                                   50,745 cells, 48.2%
+R1    072a346     twc_slice  global route     +0.3      0       +10.0  0         \-   12,042       103.7 um outline of P2 (superseded);
+                                                                                                   conflict check 80.0 ps; detailed
+                                                                                                   route not finished in the session
+T2    c7e884d     ohrid_twc  placement        -1,874    \-      \-     \-        \-   \-           2:1 die 636.9 x 313.7 um; pair path
+                                                                                                   of slice 0 with a 490 um wire
+T3    c7e884d     ohrid_twc  placement        -734      \-      \-     \-        \-   \-           repair after each legalization
+T4    c7e884d     ohrid_twc  placement        -200      -52406  \-     \-        \-   \-           top signal wires at M4 to M7 RC
+T5    c7e884d     ohrid_twc  placement        -19.2     -19.2   \-     \-        \-   \-           lane 0 at the north end of the east
+                                                                                                   edge; axis_tvalid the only miss
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 
-Area is the standard-cell and SRAM area. The overflow of T1 is the global
+Area is the standard-cell and SRAM area. From C1 on, slack is read with
+propagated clocks and hold is the worst of SS and FF. The overflow of T1 is the global
 placer's density overflow at its last timing-driven iteration, not a routing
 figure. P2 uses the flow scripts of the commit
 that adds this table, in which placement ends with a supply connection of the
@@ -46,3 +63,10 @@ the collector's lane FIFOs (-629 ps), and the fill bus misses at slices 0 to 2
 repeater pass (+258 and +487 ps). The next run keeps the reset-tree registers
 in synthesis with a local reset stage in the east band, and adds a fill
 repeater stage near slices 0 to 2.
+
+The Source column names the commit of the RTL that ran; the slice's RTL has
+not changed since 072a346. The flow scripts of S3, C1 and R1 are those of commit
+16561e1, T5's those of commit 67929aa, and T2 to T4 ran earlier states of
+top_place.tcl that runs/t2_top_place.rst describes. The top runs T2 to T5 read
+slice views written after the slice's clock tree (C1). R1 was run on the
+103.7 um outline of P2 before the slice took its 2:1 outline.

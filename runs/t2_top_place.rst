@@ -3,9 +3,9 @@
    t2_top_place.rst: placement of the top on the 2:1 die
    ----------------------------------------------------------------------------
 
-=================================
-Runs T2 to T4: Placement of the Top
-=================================
+===================================
+Runs T2 to T5: Placement of the Top
+===================================
 
 The top was synthesized from the RTL of commit c7e884d (39,137 cells with six
 slices; every reset-tree leaf, fill repeater and pair repeater kept as its own
@@ -47,14 +47,37 @@ remaining loss lay in three stretches of about 250 um at 240 to 300 ps each,
 estimated with the platform's signal resistance of 32 ohm/um. These nets are
 routed on M4 to M7 (12 to 20 ohm/um), and T4 estimates them at 16 ohm/um.
 
-====  ===================================  =========  ======  ==========
-Run   Change                               WNS ps     Failing Endpoint
-====  ===================================  =========  ======  ==========
-T2    regions clear of the port strip      -1,874     913     lane 0, pair of slice 0
-T3    repair after each legalization       -734       594     the same
-T4    top signal wires at M4 to M7 RC      see runs   \-      \-
-====  ===================================  =========  ======  ==========
+T4 read -200 ps, still on lane 0. The stream pins ran lane by lane from the
+south, so the pairs of the westernmost slice crossed the north band and then
+ran down the whole east band. T5 puts lane 0 at the north end of the east edge
+and the unused lanes 6 and 7 at the south, which keeps every pair path to
+about one band length. It also leaves the scan enable out of the placer's
+trial buffering, which did not shorten global placement (2,122 s).
 
-The slice-boundary paths of T3 all pass: fill inputs +477 to +610 ps,
-coordinate inputs +95 ps (slice 5) to +557 ps, pair outputs +475 ps or more.
-Not measured here: hold, the shift mode, congestion and IR.
+.. code-block:: text
+
+   Placed timing at SS, functional mode, ideal clocks
+   worst setup slack    -19.2 ps
+   total negative slack    -19.2 ps
+   setup violations 1
+
+The runs and their worst paths are listed below.
+
+====  ===================================  =========  ========  ========================
+Run   Change                               WNS ps     Failing   Worst endpoint
+====  ===================================  =========  ========  ========================
+T2    regions clear of the port strip      -1,874     913       lane 0, pair of slice 0
+T3    repair after each legalization       -734       594       the same
+T4    top signal wires at M4 to M7 RC      -200       577       the same
+T5    lane 0 at the north end of the edge  -19.2      1         axis_tvalid
+====  ===================================  =========  ========  ========================
+
+T5 is within 5% of the period (-44 ps). Its only failing endpoint is
+axis_tvalid, gated by the stream port enable, whose flip-flop is cleared from
+rst_core_n at the southwest corner and drives both the AXI and the stream
+ports. The slice-boundary paths of T5 all pass: fill inputs +532 to +598 ps,
+coordinate inputs +312 ps (slice 5) to +572 ps, pair outputs +605 ps or more,
+window status +447 ps or more.
+
+Not measured here: hold, the shift mode, congestion and IR. The top's clock
+tree, routing and the rest of the flow start from T5.
