@@ -76,7 +76,7 @@ $(TOP_DIR)/5_1_global_place.odb: $(TOP_DIR)/4_scan.odb $(REPO_ROOT)/flow/scripts
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global_place.odb
 	TOP_PLACE_STEP=repair $(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_place.log; exit 1; }
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish

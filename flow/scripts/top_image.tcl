@@ -3,13 +3,15 @@
 # ------------------------------------------------------------------------------
 
 read_db $::env(TOP_DIR)/5_place.odb
-set die [[ord::get_db_block] getDieArea]
 
-# Cells, slices and regions, without the rails and the power mesh
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-
-save_image -resolution 0.5 \
-  -area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]] \
-  $::env(TOP_DIR)/5_place.png
+# Cells are drawn only at about 6 pixels per micrometre, so the die is drawn
+# 4000 pixels wide without nets, then scaled to 1000 pixels in 16 colours.
+save_image -width 4000 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  $::env(TOP_DIR)/5_place_full.png
+if {[catch {exec magick $::env(TOP_DIR)/5_place_full.png -resize 1000x -colors 16 $::env(TOP_DIR)/5_place.png} message]} {
+  puts "Layout picture kept at full size: $message"
+  file copy -force $::env(TOP_DIR)/5_place_full.png $::env(TOP_DIR)/5_place.png
+}
 exit

@@ -9,7 +9,7 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Placed twc_slice (run S3, 92.0 x 278.6 um): SRAMs in two columns facing the central channel, ports on the north edge](runs/twc_slice_place.png)
+![Placed ohrid_twc (run T5, 636.9 x 313.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_place.png)
 
 **Status: not signed off.** Both levels are placed at full size on their
 designed floorplans within 5% of the period at SS: the slice at -2.4 ps with
