@@ -38,6 +38,9 @@ C1    072a346     twc_slice  clock tree       -13.5     -130    +7.5   \-       
 R1    072a346     twc_slice  global route     +0.3      0       +10.0  0         \-   12,042       103.7 um outline of P2 (superseded);
                                                                                                    conflict check 80.0 ps; detailed
                                                                                                    route not finished in the session
+R2    072a346     twc_slice  global route     -1.9      -3.8    +6.9   2 gcells  \-   12,147       2:1 slice; insertion 282 to 345 ps,
+                                                                                                   conflict check 80.7 ps, 51,401 cells,
+                                                                                                   48.4%; detailed route started
 T2    c7e884d     ohrid_twc  placement        -1,874    \-      \-     \-        \-   \-           2:1 die 636.9 x 313.7 um; pair path
                                                                                                    of slice 0 with a 490 um wire
 T3    c7e884d     ohrid_twc  placement        -734      \-      \-     \-        \-   \-           repair after each legalization
@@ -65,8 +68,17 @@ in synthesis with a local reset stage in the east band, and adds a fill
 repeater stage near slices 0 to 2.
 
 The Source column names the commit of the RTL that ran; the slice's RTL has
-not changed since 072a346. The flow scripts of S3, C1 and R1 are those of commit
+not changed since 072a346. The flow scripts of S3, C1, R1 and R2 are those of commit
 16561e1, T5's those of commit 67929aa, and T2 to T4 ran earlier states of
 top_place.tcl that runs/t2_top_place.rst describes. The top runs T2 to T5 read
 slice views written after the slice's clock tree (C1). R1 was run on the
 103.7 um outline of P2 before the slice took its 2:1 outline.
+
+R2 left two global-route cells over capacity by one vertical track each, at
+(48.5, 215.5) um, where the clock nets of the row table's slots cross the
+central channel; a fresh global route of the repaired database gave the same.
+Detailed routing was started on it, because one track in two cells is within
+what the detailed router's reserve of a quarter of the tracks absorbs. The
+congestion map of the global route before repair is runs/twc_slice_congestion.png:
+the two hot areas of the central channel are the row table (upper) and the
+crossbar and filters (lower).
