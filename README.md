@@ -43,7 +43,7 @@ below come from the RTL of commit `c7e884d` (the slice's RTL is unchanged since
 | Cells, top without slices (estimate 16,000) | | 39,131 synthesized | T5 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass, with 3 survivors at the top | B3, B4 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100% | B3 |
-| Scan shift through every chain | all chains | placed slice: 4 chains, 5,106 flops pass; top not yet run after the port-enable fix | checks/scan_shift.py |
+| Scan shift through every chain | all chains | pass on the placed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in); routed netlists not yet run | S3, T5 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -74,8 +74,7 @@ Open, each with its figure in `signoff/pending`:
   placement reached 517 to 650 ps across the hierarchy with 132 ps of skew,
   against 595 ps and 100 ps), its routing, GDS and whole sign-off run;
 - flat timing, insertion and skew across the hierarchy, and IR, which need
-  the routed levels; the scan shift simulation of the top and of the routed
-  netlists;
+  the routed levels; the scan shift simulation of the routed netlists;
 - the conflict check's reserve after routing (80.0 ps at global route on the
   earlier outline, run R1);
 - three surviving mutants at the top, argued equivalent or timing-only in
