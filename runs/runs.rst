@@ -41,6 +41,12 @@ R1    072a346     twc_slice  global route     +0.3      0       +10.0  0        
 R2    072a346     twc_slice  global route     -1.9      -3.8    +6.9   2 gcells  \-   12,147       2:1 slice; insertion 282 to 345 ps,
                                                                                                    conflict check 80.7 ps, 51,401 cells,
                                                                                                    48.4%; detailed route started
+R3    072a346     twc_slice  detailed route   \-        \-      \-     \-        0    \-           2:1 slice from R2; finish, GDS and
+                                                                                                   timing after routing not yet run
+K1    c7e884d     ohrid_twc  clock tree       -897.9    -381k   +6.3   \-        \-   \-           on the T2 placement; 517 to 650 ps
+                                                                                                   across the hierarchy, skew 132 ps
+G1    c7e884d     ohrid_twc  global route     \-        \-      \-     12,861    \-   \-           on K1; 30 passes at a 0.10 reserve;
+                                                                                                   north band west of 370 um 42 to 55% full
 T2    c7e884d     ohrid_twc  placement        -1,874    \-      \-     \-        \-   \-           2:1 die 636.9 x 313.7 um; pair path
                                                                                                    of slice 0 with a 490 um wire
 T3    c7e884d     ohrid_twc  placement        -734      \-      \-     \-        \-   \-           repair after each legalization
@@ -82,3 +88,8 @@ what the detailed router's reserve of a quarter of the tracks absorbs. The
 congestion map of the global route before repair is runs/twc_slice_congestion.png:
 the two hot areas of the central channel are the row table (upper) and the
 crossbar and filters (lower).
+
+K1 and G1 ran the clock-tree and route stages of commit 16561e1 (G1 with a
+layer reserve of 0.10 instead of 0.25) on the placement of T2, before T5
+existed; runs/k1_top_clock_route.rst records them. R3 finished after the
+commits that the README's figures come from and is not in the README.

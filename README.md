@@ -67,12 +67,16 @@ each seen to fail on a bad input).
 
 Open, each with its figure in `signoff/pending`:
 
-- routing and GDS of the slice on its 2:1 outline (global route repaired,
-  detailed route not finished in this session), then its views for the top
-  and its whole sign-off run;
-- the top's clock tree on the placement of T5 (a trial tree on an earlier
-  placement reached 517 to 650 ps across the hierarchy with 132 ps of skew,
-  against 595 ps and 100 ps), its routing, GDS and whole sign-off run;
+- finish and GDS of the slice on its 2:1 outline, whose detailed route ended
+  with 0 router violations (run R3, after the commit of the figures above),
+  then its views for the top and its whole sign-off run;
+- the top's clock tree on the placement of T5, its routing, GDS and whole
+  sign-off run. Trials on the earlier placement T2 reached 517 to 650 ps
+  across the hierarchy with 132 ps of skew, against 595 ps and 100 ps (run
+  K1), and left 12,861 overflowing gcells in a north band that is crowded
+  west of 370 um and nearly empty east of it (run G1);
+- the reset pins' bound, which counts from the mean clock arrival and leaves
+  about 253 ps to cross the die (run K1);
 - flat timing, insertion and skew across the hierarchy, and IR, which need
   the routed levels; the scan shift simulation of the routed netlists;
 - the conflict check's reserve after routing (80.0 ps at global route on the
