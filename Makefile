@@ -168,6 +168,30 @@ include $(REPO_ROOT)/checks/checks.mk
 include $(REPO_ROOT)/checks/hierarchy.mk
 
 # ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# Each level is built to GDS and judged whole, the slice first because the top
+# reads its views. The project's own checks across the hierarchy follow. The
+# verdicts are printed, and a level that does not sign off fails the target.
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff-slice: slice-finish slice-views
+	signoff run signoff/twc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
+
+signoff-top: top-finish
+	signoff run signoff/ohrid_twc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
+
+signoff:
+	@failed=""; \
+	for target in signoff-slice signoff-top check-hierarchy check-scan-shift; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 

@@ -108,9 +108,11 @@ set_output_delay {*}$apb_reference  -min 0    [get_ports "scan_out\[$apb_chain\]
 # and the port-enable flops, whose clears act at once. One core period bounds
 # their spread, so that every port enable falls within the cycle of assertion.
 # Release is timed by the synchronizers, so the pins keep no hold check. The
-# zero input delays only name each reset's domain, the bound replaces them.
-set_input_delay {*}$core_reference 0 [get_ports rst_core_n]
-set_input_delay {*}$apb_reference  0 [get_ports rst_apb_n]
+# zero input delays only name each reset's domain. They take no reference pin,
+# because the bound ignores clock latency at capture and would otherwise lose
+# the mean register arrival at launch.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_apb  0 [get_ports rst_apb_n]
 set_max_delay -ignore_clock_latency 888 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 888 -from [get_ports rst_apb_n]

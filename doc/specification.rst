@@ -845,9 +845,14 @@ The slice outline is chosen so that the die comes out at 2:1. Six slices stand
 in one row with five channels of 10 um, a west column of 15 um and an east band
 of 20 um, under a north band of 35 um. A slice of w by h um then gives a die of
 6w + 85 by h + 35 um, and an aspect of 2 requires h = 3w + 7.5. With the core
-area above, the slice is 92.0 by 278.6 um and the die 636.9 by 313.7 um
-(0.200 mm2), an aspect of 2.03. The plan's outline of 77 by 248 um came from the
-cell estimate and would have given a die of 2.5:1 at the synthesized size.
+area above, the slice is 92.0 by 278.6 um. The plan's outline of 77 by 248 um
+came from the cell estimate and would have given a die of 2.5:1 at the
+synthesized size.
+
+The north band was raised to 45 um once the slice was fixed, because the top's
+first global route (run G1) overflowed in a band of 35 um whose western half
+held the mesh setup and the fetch engine at 42 to 55% cell utilization. The die
+is 636.9 by 323.7 um (0.206 mm2), an aspect of 1.97.
 
 17.2 Regions
 ------------
@@ -857,12 +862,12 @@ The regions of the die are listed below, as the floorplan script places them.
 ====================  ====================  ==================================
 Region                Size                  Contents
 ====================  ====================  ==================================
-die                   636.9 x 313.7 um
+die                   636.9 x 323.7 um
 slice                 92.0 x 278.6 um, six  8 SRAMs and about 6,000 um2 of
                       in a row on the       cells
                       south edge
 channel               9.9 um (at most 12)   clock and repeater cells only
-north band            636.9 x 35.1 um       fetch engine at the centre under
+north band            636.9 x 45.1 um       fetch engine at the centre under
                                             the AXI pins, mesh setup west of
                                             it, a fill repeater, reset stage
                                             and credit stages above each
@@ -874,9 +879,13 @@ west column           15.1 x 278.6 um       clock entry, register file beside
                                             corner
 ====================  ====================  ==================================
 
-The fetch engine, mesh setup and register file are held in regions sized for
-their synthesized cells to fill 35% of them, which leaves room for scan,
-repair buffers and the rest of the band's logic.
+The fetch engine and the mesh setup are held in regions 14 um clear of the
+slices' north edges, where the registers facing the slice ports stand. The
+fetch engine's region is sized for its synthesized cells to fill 25% of it,
+and the mesh setup's takes the band west of it, 29% full. The register file
+region is sized for its cells to fill 35% of it. Regions that shared the whole
+band between the fetch engine and the mesh setup, each 17% full, made global
+placement diverge (runs T6 and T7).
 
 17.3 Slice
 ----------
@@ -933,9 +942,9 @@ reset of the last slice                              1
 total                                                703
 ===================================================  =====
 
-The 35 um band has 729 M4 tracks and 546 M6 tracks. With three quarters of
-them usable after power, vias and the band's own cells, 956 remain, and the
-cut takes 74% of them. These are estimates that the global route of the top
+The 45 um band has 939 M4 tracks and 704 M6 tracks. With three quarters of
+them usable after power, vias and the band's own cells, 1,232 remain, and the
+cut takes 57% of them. These are estimates that the global route of the top
 confirms.
 
 
@@ -968,7 +977,10 @@ farthest slice about 740 um away, 250 um up the west column and 490 um east
 along the north band. The top builds its own trunk with a double-width rule, on
 M7 up the west column and on M6 east along the north band, with balanced taps
 to each slice's clock pin at the centre of its north edge. The registers of the
-bands hang on the same trunk. Clock buffers are LVT.
+bands hang on the same trunk. Clock buffers are LVT, except the trunk's
+inverters (INVx13), which are SLVT. In LVT, a trial trunk reached the farthest
+slice pin at about 320 ps (run K1), while the routed slice's own tree takes up
+to 323 ps (run R3), so the trunk may take at most 272 ps.
 
 The insertion budget at SS is split as follows. The split is an estimate until
 a trial tree on the first placed slice confirms it.

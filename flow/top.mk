@@ -118,9 +118,9 @@ $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_finish.tcl
 # stays an empty cell, and the platform has no layout of the SRAM model.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_GDS    ?= $(firstword $(wildcard $(SLICE_VIEWS)/8_finish.gds $(BUILD)/twc_slice/8_finish.gds))
-TOP_GDS_IN   := $(foreach tag,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(SLICE_GDS)
+TOP_GDS_IN   := $(foreach tag,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(SLICE_GDS)
 TOP_LEF_IN   := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(foreach tag,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(abspath $(SLICE_LEF))
+	$(foreach tag,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(abspath $(SLICE_LEF))
 TOP_GDS_EMPTY := $(if $(SLICE_GDS),fakeram_256x64,(twc_slice|fakeram_256x64))
 
 $(TOP_DIR)/8_finish.gds: $(TOP_DIR)/8_finish.odb

@@ -58,6 +58,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Configuration inputs that the netlist does not read
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_layer_height[*]"]
+reason = "read only by the packet_rows assertion, because the mesh setup clamps every row record to the layer before it reaches a slice"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_layer_width[12]"]
+reason = "the slice keeps the width less one in 12 bits (widths of 1 to 4,096), so the top bit of the width reaches no register"
+
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top_setup.tcl]
 read_db $top_dir/5_place.odb
+read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
 
 set block [ord::get_db_block]
@@ -116,7 +117,10 @@ foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
 # An inverter pair is about a sixth faster than a buffer over the same wire,
 # because the buffer's own input stage adds its delay at every step. The
 # wires after an even inverter (the first one, k = 0) carry the inverted clock.
-set trunk_master [master INVx11_ASAP7_75t_L]
+# The trunk's inverters are SLVT. In LVT (run K1) the trunk reached the
+# farthest slice pin at about 320 ps, and the slice's own tree takes up to
+# 323 ps, so the 595 ps of insertion left the trunk at most 272 ps.
+set trunk_master [master INVx13_ASAP7_75t_SL]
 set trunk_nets   {}
 set trunk_buffers {}
 set input $core_net

@@ -42,7 +42,7 @@ set origin_grid  432
 set west_column  [um 15]
 set channel      [um 10]
 set east_band    [um 20]
-set north_band   [um 35]
+set north_band   [um 45]
 set halo         [um 1]
 
 set slice_pitch  [snap [expr {$slice_width + $channel}] $origin_grid]
@@ -154,33 +154,38 @@ set port_strip       [um 14]
 set region_south     [expr {$band_south + $port_strip}]
 set region_height    [expr {$die_height - $region_south}]
 
-# Regions are sized for their synthesized cells to fill 35% of them, leaving
-# room for scan flops and repair buffers.
-set region_fill      0.35
-
-# Fetch engine at the centre of the north band, never narrower than the AXI pin
-# row above it.
+# Fetch engine and mesh setup
+# The fetch engine stands at the centre of the band under the AXI pins, sized
+# for its synthesized cells to fill 25% of it and never narrower than the AXI
+# pin row, and the mesh setup fills the band west of it. Packed into a 35 um
+# band at 35% (run G1), they left it at 42 to 55% cell utilization and global
+# route overflowed on M2 and M4. Regions that spread the two over the band's
+# full width made global placement diverge (runs T6 and T7).
 set axi_pitch        288
 set axi_ports        [lsort -dictionary [lmap term [$block getBTerms] {
   expr {[string match axi_* [$term getName]] ? [$term getName] : [continue]} }]]
 set axi_span         [expr {[llength $axi_ports] * $axi_pitch}]
-set fetch_width      [expr {max($axi_span, round([cell_area $fetch_cells] / $region_fill / $region_height))}]
+set fetch_area       [cell_area $fetch_cells]
+set mesh_area        [cell_area $mesh_cells]
+set mesh_x1          [snap $slice_x0 $site_width]
+set fetch_width      [expr {max($axi_span, round($fetch_area / 0.25 / $region_height))}]
 set fetch_x1         [snap [expr {$die_centre - $fetch_width / 2}] $site_width]
 set fetch_x2         [snap [expr {$die_centre + $fetch_width / 2}] $site_width]
-make_region twc_fetch_engine [list [list $fetch_x1 $region_south $fetch_x2 $die_height]] $fetch_cells
-
-# Mesh setup over the rest of the band west of the fetch engine
-set mesh_x1          [snap $slice_x0 $site_width]
-if {[cell_area $mesh_cells] / (double($fetch_x1 - $mesh_x1) * $region_height) > 0.45} {
-  error "the mesh setup region west of the fetch engine is too small"
+foreach {unit area x1 x2} [list fetch $fetch_area $fetch_x1 $fetch_x2 mesh $mesh_area $mesh_x1 $fetch_x1] {
+  set fill [expr {$area / (double($x2 - $x1) * $region_height)}]
+  puts [format "%s region fill %.3f" $unit $fill]
+  if {$fill > 0.30} { error "the $unit region is too small" }
 }
-make_region twc_mesh_setup [list [list $mesh_x1 $region_south $fetch_x1 $die_height]] $mesh_cells
+make_region twc_fetch_engine [list [list $fetch_x1 $region_south $fetch_x2 $die_height]] $fetch_cells
+make_region twc_mesh_setup   [list [list $mesh_x1 $region_south $fetch_x1 $die_height]] $mesh_cells
+set fetch_centre     [expr {($fetch_x1 + $fetch_x2) / 2}]
 
 # Output collector in the east band, beside the stream pins
 make_region twc_output_collector [list [list $east_edge 0 $die_width $band_south]] $collector_cells
 
 # Register file at the southwest corner beside the APB pins, never shorter than
-# the pin row
+# the pin row, sized for its cells to fill 35% of it
+set region_fill      0.35
 set west_width       [expr {$west_edge}]
 set register_height  [expr {max([um 60], round([cell_area $register_cells] / $region_fill / $west_width))}]
 set register_y2      [snap $register_height $row_height]
@@ -248,7 +253,7 @@ proc north_group {names centre pitch} {
 # AXI4 on the north edge, centred over the fetch engine
 set axi_order [concat [ports axi_ar*] [ports axi_rready] [ports axi_rvalid] [ports axi_rid] \
   [ports axi_rresp*] [ports axi_rlast] [ports axi_rdata*]]
-north_group $axi_order $die_centre $axi_pitch
+north_group $axi_order $fetch_centre $axi_pitch
 
 # Each slice's chains above that slice's own scan pins
 set slice_chains 4

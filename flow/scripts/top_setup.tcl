@@ -16,6 +16,7 @@ foreach {corner process slice_lib} [list slow SS $::env(SLICE_LIB_SLOW) fast FF 
     }
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
   }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${process}_nldm_220122.lib.gz
   read_liberty -corner $corner $slice_lib
 }
 
@@ -24,7 +25,17 @@ proc read_physical_views {} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $::env(SLICE_LEF)
+}
+
+# The SLVT inverters serve only the clock trunk. Databases placed before they
+# were read get their library here.
+proc read_trunk_views {} {
+  global platform_dir
+  if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+    read_lef -library $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
 }
 
 proc set_parasitics {} {
@@ -45,7 +56,7 @@ proc top_settings {} {
   set_parasitics
   set_wire_rc -clock -h_resistance 5.93e-3 -h_capacitance 1.76e-1 -v_resistance 6.27e-3 -v_capacitance 1.47e-1
   set_routing_layers -signal M2-M7 -clock M5-M7
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*} {
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* *_ASAP7_75t_SL} {
     set_dont_use [get_lib_cells */$pattern]
   }
   set_cmd_units -time ps
