@@ -51,7 +51,7 @@ define slice_stage
 endef
 
 .PHONY: ci slice-interface slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
-	slice-cts slice-groute slice-route slice-finish slice-clean
+	slice-cts slice-groute slice-route slice-closure slice-finish slice-clean
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -103,7 +103,14 @@ $(SLICE_DIR)/7_1_global_route.odb: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/slice
 $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_1_global_route.odb
 	$(call slice_stage,7_route,slice_route.tcl,SLICE_ROUTE_STEP=detailed)
 
-$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_finish.tcl
+# Closure on the routed slice: scan enable buffered by area, the last setup
+# and hold misses repaired, and the touched nets routed again.
+slice-closure: $(SLICE_DIR)/7_3_closure.odb
+
+$(SLICE_DIR)/7_3_closure.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_closure.tcl
+	$(call slice_stage,7_3_closure,slice_closure.tcl)
+
+$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_finish.tcl
 	$(call slice_stage,8_finish,slice_finish.tcl)
 
 # GDS

@@ -1075,6 +1075,18 @@ clock gates, 5% OCV and uncertainty in.
 21 Late changes
 ===============
 
+21.1 RTL freeze
+---------------
+
+The RTL is frozen at commit c7e884d (the slice's modules unchanged since
+072a346). Both levels have since been placed, given their clock trees and
+routed from it, and the base revision of the hand-off is built from it. A later
+change to rtl/ must name the report line, review finding or failing test that
+calls for it. The two ECOs below are the planned exceptions.
+
+21.2 ECOs
+---------
+
 Both ECOs come after netlist freeze, as scripts on the routed databases, and the
 base revision is prepared for them. Each adds or moves at most 200 cells per
 level. New flip-flops join existing clock leaves and scan chains, and placement

@@ -53,9 +53,30 @@ T3    c7e884d     ohrid_twc  placement        -734      \-      \-     \-       
 T4    c7e884d     ohrid_twc  placement        -200      -52406  \-     \-        \-   \-           top signal wires at M4 to M7 RC
 T5    c7e884d     ohrid_twc  placement        -19.2     -19.2   \-     \-        \-   \-           lane 0 at the north end of the east
                                                                                                    edge; axis_tvalid the only miss
+F1    072a346     twc_slice  finish           -6.3      -16.7   -0.3   \-        0    12,053       R3 filled and extracted; insertion
+                                                                                                   259 to 323 ps, conflict check 80.2 ps
+W1    072a346     twc_slice  sign-off run     -6.3      -16.7   +0.3   \-        0    12,053       whole run on F1: fails slack,
+                                                                                                   electrical and clocks (unbuffered
+                                                                                                   scan_en, clock slew at TT); DRC, LVS,
+                                                                                                   equivalence, IR 0.48% pass
+T6    c7e884d     ohrid_twc  global place     \-        \-      \-     \-        \-   \-           45 um band, regions over its full
+                                                                                                   width, density 0.45: diverged (HPWL
+                                                                                                   2.45 m at iteration 760), stopped
+T7    c7e884d     ohrid_twc  global place     \-        \-      \-     \-        \-   \-           as T6 at density 0.60: diverged
+                                                                                                   (HPWL 2.42 m at iteration 690)
+T8    c7e884d     ohrid_twc  placement        -263.2    -17664  \-     \-        \-   \-           45 um band, fetch engine centred;
+                                                                                                   stream port enable left in the west
+T9    c7e884d     ohrid_twc  placement        -7.9      -23.6   \-     \-        \-   \-           T8 with the stream port enable moved
+                                                                                                   to its loads; 6 failing endpoints
+K2    c7e884d     ohrid_twc  clock tree       -290.6    -41571  -3.8   \-        \-   9,687 +     SLVT trunk; slice pins 262.7 to
+                                                                                                   271.4 ps; hierarchy 459 to 735 ps,
+                                                                                                   skew 276 ps; 60,739 cells
+G2    c7e884d     ohrid_twc  global route     -361.8    -24521  -161.9 0         \-   9,711 +     on K2; the config crossing's capture
+                                                                                                   branch arrives about 190 ps late
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 
-Area is the standard-cell and SRAM area. From C1 on, slack is read with
+Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
+cells, to which the six slices add. From C1 on, slack is read with
 propagated clocks and hold is the worst of SS and FF. The overflow of T1 is the global
 placer's density overflow at its last timing-driven iteration, not a routing
 figure. P2 uses the flow scripts of the commit

@@ -91,6 +91,50 @@ proc release_regions {} {
   }
 }
 
+# The stream port's enable register serves only the output collector's lane
+# FIFOs and axis_tvalid in the east band, but global placement left it near
+# its reset pin in the west, 600 um away (-263 ps at axis_tvalid, run T8). It
+# moves, with the inverters and buffers right behind it, to the centroid of
+# the loads that they reach.
+proc move_to_loads {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set movers [list $inst]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $driver || ![$load isInputSignal]} continue
+          if {[regexp {^(INV|BUF)x} [[$cell getMaster] getName]] && [llength $movers] < 8} {
+            lappend movers $cell
+            lappend next $cell
+            continue
+          }
+          lassign [$cell getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    set front $next
+  }
+  if {!$count} { error "$inst_name drives no load" }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  foreach cell $movers { $cell setLocation $x $y }
+  puts [format "move_to_loads: %s and %d more to (%.1f, %.1f) um, %d loads" $inst_name \
+    [expr {[llength $movers] - 1}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $count]
+}
+move_to_loads {u_stream_port_enable.enable$_DFF_PN0_}
+
 # Repair puts buffers on the straight line between their pins, over a slice or
 # a channel too, where no row is. Each such cell moves to the nearest band
 # edge first (north, or the west column or east band), so that the legalizer

@@ -77,18 +77,25 @@ if {$route_step eq "global"} {
   estimate_parasitics -global_routing
   stage_summary 7_1_global_route_before_repair
 
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
-  set_case_analysis 0 [get_ports scan_en]
+  # On this database repair_design stops with EST-0104 (inconsistent parasitics
+  # state) after the global route (run K2). Repair then runs on placement
+  # estimates at the top's signal RC, as in placement, and the detailed
+  # router's extraction judges the result.
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    puts "repair on global-route parasitics stopped ($message), placement estimates serve"
+    set_wire_rc -signal -h_resistance 1.61e-2 -h_capacitance 1.83e-1 -v_resistance 1.59e-2 -v_capacitance 1.59e-1
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
+  }
   repair_timing -setup -setup_margin 0
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 10
 
-  # Moved and new cells are legalized and their nets routed again.
-  global_route -start_incremental
+  # Moved and new cells are legalized and every net routed again. Incremental
+  # routing crashed here in the router's callback on a moved cell (run K2).
   move_into_bands
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
   set overflow [marker_count $congestion_report]
   check_placement -verbose
   global_connect

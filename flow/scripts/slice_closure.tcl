@@ -1,0 +1,308 @@
+# ------------------------------------------------------------------------------
+# slice_closure.tcl: scan enable buffering and timing ECO after route
+# ------------------------------------------------------------------------------
+
+set slice_input   7_route.odb
+set slice_corners {SS FF}
+set closure_script [file normalize [info script]]
+source [file join [file dirname [info script]] slice_load.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+proc marker_count {file} {
+  if {![file exists $file]} { return 0 }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+proc extract_spef {name} {
+  global platform_dir slice_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $slice_dir/$name.spef
+}
+proc read_routed_timing {name} {
+  global slice_dir slice_corners repo_root
+  foreach corner $slice_corners {
+    read_spef -corner $corner $slice_dir/$name.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $repo_root/constraints/twc_slice_func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Routed parasitics of the input
+# Extraction drops the router's patches from every wire, and the incremental
+# route then finds hundreds of thousands of violations on untouched nets. The
+# input is therefore extracted by a session of its own.
+if {[info exists ::env(SLICE_CLOSURE_EXTRACT)]} {
+  extract_spef 7_3_closure_before
+  exit
+}
+exec env SLICE_CLOSURE_EXTRACT=1 openroad -no_init -threads $::env(THREADS) -exit $closure_script \
+  >@ stdout 2>@ stderr
+
+# Cell placement and pin connections, to find what the ECO changed
+proc design_state {block} {
+  set cells [dict create]
+  set pins  [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set pins $name/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [dict create cells $cells pins $pins]
+}
+
+read_routed_timing 7_3_closure_before
+stage_summary 7_3_closure_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $slice_dir/7_3_closure_before_drv.rpt
+puts "Routed timing read after [elapsed]"
+
+# Global routing follows the edits from here on, as in the global route stage.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+set before [design_state $block]
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Case analysis holds scan_en in the functional SDC, so no repair ever buffered
+# it, and the port drove every SE pin (6.35 pF). The pins are split into
+# clusters by 20 um bins, a bin with more than 100 pins into strips along y,
+# and each cluster gets a buffer at its centre. About 100 SE pins and their
+# wire come to 125 fF, within the 184 fF limit of BUFx4f.
+set enable_cell  BUFx4f_ASAP7_75t_R
+set enable_bin   20
+set enable_limit 100
+
+proc buffer_clusters {net bin_um limit cell prefix} {
+  global block dbu
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set key [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]]
+    dict lappend bins $key [list [$iterm getInst] [$iterm getMTerm] $x $y]
+  }
+  set buffers {}
+  dict for {key loads} $bins {
+    set loads  [lsort -integer -index 3 $loads]
+    set strips [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size   [expr {([llength $loads] + $strips - 1) / $strips}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lassign $load inst mterm x y
+        lappend pins [get_pins "[$inst getName]/[$mterm getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+      set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+      set index [llength $buffers]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
+      foreach iterm [[[$inst findITerm [$mterm getName]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_buffers [buffer_clusters $enable_net $enable_bin $enable_limit $enable_cell scan_enable]
+
+# Trunk
+# Some 80 cluster buffers and a wire over the whole slice would still exceed
+# the port's driver, so they are grouped again in bins of a quarter of the
+# slice height, and the port drives eight trunk buffers.
+set core       [$block getCoreArea]
+set trunk_bin  [expr {int(ceil(double([$core dy]) / $dbu / 4))}]
+set trunk_buffers [buffer_clusters $enable_net $trunk_bin $enable_limit $enable_cell scan_enable_trunk]
+
+set worst_fanout 0
+foreach buffer [concat $enable_buffers $trunk_buffers] {
+  set fanout [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}]
+  set worst_fanout [expr {max($worst_fanout, $fanout)}]
+}
+set port_fanout [llength [$enable_net getITerms]]
+puts [format "Scan enable buffers   %d in clusters, %d in the trunk, worst fanout %d, port fanout %d" \
+  [llength $enable_buffers] [llength $trunk_buffers] $worst_fanout $port_fanout]
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# New and changed nets have no parasitics until the next extraction, so setup
+# is repaired to a small margin. The conflict check keeps its reserve through
+# a path delay limit, as in the global route stage. Sizing is tried first,
+# because it leaves the routed nets in place.
+set setup_margin 5
+set period [get_property [get_clocks clk_core] period]
+set_max_delay [expr {$period - $conflict_reserve}] -from [conflict_starts]
+repair_timing -setup -setup_margin $setup_margin \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[sta::time_sta_ui [sta::worst_slack_scene SS max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [conflict_starts]
+puts "Repair done after [elapsed]"
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# Only new and resized cells may move.
+set locked {}
+dict for {name state} [dict get $before cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $state} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+
+# A net is routed again when one of its pins was connected, disconnected or
+# moved, or belongs to a cell that was added, resized or moved.
+set after [design_state $block]
+set changed_nets [dict create]
+set inserted 0
+set resized  0
+dict for {name state} [dict get $after cells] {
+  if {![dict exists $before cells $name]} {
+    incr inserted
+  } elseif {[dict get $before cells $name] eq $state} {
+    continue
+  } elseif {[lindex [dict get $before cells $name] 0] ne [lindex $state 0]} {
+    incr resized
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+set removed 0
+dict for {name state} [dict get $before cells] {
+  if {![dict exists $after cells $name]} {
+    incr removed
+  }
+}
+dict for {pin net} [dict get $before pins] {
+  if {![dict exists $after pins $pin] || [dict get $after pins $pin] ne $net} {
+    dict set changed_nets $net 1
+  }
+}
+dict for {pin net} [dict get $after pins] {
+  if {![dict exists $before pins $pin] || [dict get $before pins $pin] ne $net} {
+    dict set changed_nets $net 1
+  }
+}
+
+set unrouted 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr unrouted
+}
+puts [format "ECO cells             %d inserted, %d resized, %d removed, %d nets to route" \
+  $inserted $resized $removed $unrouted]
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+
+set congestion_report $slice_dir/7_3_closure_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. The named nets lose their wires too, and the
+# router runs again.
+check_antennas -report_file $slice_dir/7_3_closure_antenna.rpt
+set drc_report $slice_dir/7_3_closure_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $drc_report \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]
+  if {!$failed} break
+  set access_nets {}
+  foreach word [regexp -all -inline {[^\s(),:]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend access_nets $net
+    }
+  }
+  if {$attempt == 3 || ![string match *1231* $message] || ![llength $access_nets]} {
+    error $message
+  }
+  foreach net $access_nets {
+    puts "Pin access failed on [$net getName], which is routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+check_antennas -report_file $slice_dir/7_3_closure_antenna.rpt
+set violations [marker_count $drc_report]
+puts "Detailed route violations: $violations after [elapsed]"
+
+write_db $slice_dir/7_3_closure.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_spef 7_3_closure
+read_routed_timing 7_3_closure
+stage_summary 7_3_closure
+report_checks -from [conflict_starts] -scenes SS -path_delay max -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $slice_dir/7_3_closure_conflict.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $slice_dir/7_3_closure_drv.rpt
+puts [format "ECO cells             %d inserted, %d resized, %d removed" $inserted $resized $removed]
+puts "Closure stage done after [elapsed]"
