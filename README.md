@@ -9,90 +9,101 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Placed ohrid_twc (run T5, 636.9 x 313.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_place.png)
+![Placed ohrid_twc (run T9, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_place.png)
 
-**Status: not signed off.** Both levels are placed at full size on their
-designed floorplans within 5% of the period at SS: the slice at -2.4 ps with
-its conflict check at 82.2 ps (run S3), the top at -19.2 ps on a 2:1 die of
-636.9 x 313.7 um (run T5). The slice has its clock tree (run C1) and its global
-route and detailed route stages; the top has its clock-tree, route and finish
-stages, not yet run on the placement of T5. No level has been routed to GDS
-on its current outline, so no whole `signoff run` has been made. The figures
-below come from the RTL of commit `c7e884d` (the slice's RTL is unchanged since
-`072a346`) with the flow scripts of commit `67929aa`; each names its run in
-`runs/`.
+**Status: not signed off.** The slice is routed to GDS on its 2:1 outline and
+has had its whole `signoff run` (run W1). DRC, LVS, equivalence, IR, power,
+bench, mutants and coverage pass there. Five checks miss: slack, electrical,
+clocks, structure and record. The misses are the slice's unbuffered scan
+enable, setup of -6.3 ps at SS, and clock slew at TT on one leaf. The
+structure miss is two configuration inputs that only assertions read, which
+the configuration now lists as allowed. Record needs a whole run made with
+`--record`. The closure stage on the routed slice (run E1) buffers the scan enable
+and repairs setup and hold. The top is placed on a 45 um north band (run T9),
+has its clock tree with an SLVT trunk (run K2) and a global route without
+overflow (run G2), and its detailed route was still running when these figures
+were taken. The figures below come from the RTL of commit `c7e884d`, frozen
+(the slice's RTL is unchanged since `072a346`), with the flow scripts of commit
+`a023732`. Each figure names its run in `runs/`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| Setup, func, SS, placed, ideal clocks (slice) | -44 ps at placement | -2.4 ps | S3 |
-| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -19.2 ps, one endpoint (axis_tvalid) | T5 |
-| Setup and hold after the slice's clock tree, SS and FF | 0 ps | setup -13.5 ps at SS, hold +21.9 ps SS and +7.5 ps FF | C1 |
-| Conflict-check stage reserve for ECO A (slice) | 80 ps | 82.2 ps placed, 82.4 ps after the tree | S3, C1 |
-| Setup and hold, both modes, SS and FF, 5% OCV, routed | 0 ps | not run (no routed database on the current outline) | |
-| Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3 |
+| Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1) | F1, W1 |
+| Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF | W1 |
+| Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable; hold +25.0 ps | W1 |
+| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -7.9 ps, 6 endpoints | T9 |
+| Setup and hold after the top's tree and global route | 0 ps | setup -361.8 ps at SS, hold -161.9 ps at FF | G2 |
+| Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed and extracted | F1 |
+| Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 46.1% placed, 48.2% after the clock tree | S3, C1 |
-| Channels between slices | 12 um | 9.9 um in the top floorplan | T5 |
-| Die aspect | about 2:1 | 636.9 x 313.7 um, 2.03:1 | T5 |
-| SLVT share of cells | 28% | 12.5% on placed inputs (checks/slvt_share.py) | S3 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | slice tree 272 to 328 ps; the whole hierarchy not measured yet | C1 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | not run | |
-| Cells, slice (estimate 25,000) | | 41,188 synthesized, 45,608 placed, 50,745 after the tree | S2, S3, C1 |
-| Cells, top without slices (estimate 16,000) | | 39,131 synthesized | T5 |
-| Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass, with 3 survivors at the top | B3, B4 |
-| Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100% | B3 |
-| Scan shift through every chain | all chains | pass on the placed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in); routed netlists not yet run | S3, T5 |
+| Slice utilization | 47% | 48.4% routed | W1 |
+| Channels between slices | 12 um | 9.9 um in the top floorplan | T9 |
+| Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
+| SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 459 to 735 ps, skew 276 ps, at SS on placement estimates; the slices' registers 474 to 594 ps | K2 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | slice 0.48% (3.39 mV); top not run | W1 |
+| Power of the slice, workload activity at 888 ps | | 68.2 mW, of it 49.8 mW in the SRAMs | W1 |
+| DRC, LVS and equivalence (slice) | clean | 0 DRC, LVS and equivalence pass | W1 |
+| Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,401 routed (48,154 counted by sign-off) | W1 |
+| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 39,137 synthesized, 61,067 after the tree and hold repair | G2 |
+| Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
+| Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in) | F1, T5 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
 synthesis gave about 41,000 cells a slice and 39,000 for the top, so six
 slices already give about 286,000 cells, above the estimate of 166,000; the
-count was neither padded nor cut. The slice outline of 92.0 x 278.6 um follows
-from its synthesized area at 47% and from a die of 2:1 (Ohrid-TWC
-Specification, section 17.1).
+count was neither padded nor cut. Both levels are over their cell ceilings
+(slice 50,000, top 32,000). The slice outline of 92.0 x 278.6 um follows from
+its synthesized area at 47% and from a die of 2:1 (Ohrid-TWC Specification,
+section 17.1). The north band was then raised from 35 to 45 um, so the die is
+1.97:1.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes in
 `doc/`; the reference model and its throughput study in `model/`; the RTL of
-both levels; the top-level testbench with ten passing runs, mutants and
-coverage at both levels; the sign-off configurations; constraints of both modes
-at both levels; synthesis, floorplan, power grid, scan and placement of both
-levels within 5% of the period; the slice's clock tree; the project's own
-scripts for scan shift, four-state simulation, flat timing, insertion and
-skew, SLVT share, utilization and channels, and IR of the levels (`checks/`,
-each seen to fail on a bad input).
+both levels, frozen at `c7e884d` (specification, section 21.1); the top-level
+testbench with ten passing runs, mutants and coverage at both levels, in CI;
+the sign-off configurations; constraints of both modes at both levels, with
+the reset pins' bound now counted from the clock edge; the slice through
+routing, GDS, views (one session a corner) and a whole sign-off run; the top
+through placement, clock tree and global route; the project's own scripts for
+scan shift, four-state simulation, flat timing, insertion and skew, SLVT
+share, utilization and channels, and IR of the levels (`checks/`, each seen to
+fail on a bad input). `make signoff` builds both levels to GDS and runs both
+whole sign-off runs and the hierarchy checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- finish and GDS of the slice on its 2:1 outline, whose detailed route ended
-  with 0 router violations (run R3, after the commit of the figures above),
-  then its views for the top and its whole sign-off run;
-- the top's clock tree on the placement of T5, its routing, GDS and whole
-  sign-off run. Trials on the earlier placement T2 reached 517 to 650 ps
-  across the hierarchy with 132 ps of skew, against 595 ps and 100 ps (run
-  K1), and left 12,861 overflowing gcells in a north band that is crowded
-  west of 370 um and nearly empty east of it (run G1);
-- the reset pins' bound, which counts from the mean clock arrival and leaves
-  about 253 ps to cross the die (run K1);
-- flat timing, insertion and skew across the hierarchy, and IR, which need
-  the routed levels; the scan shift simulation of the routed netlists;
-- the conflict check's reserve after routing (80.0 ps at global route on the
-  earlier outline, run R1);
+- the slice's closure stage (run E1), its finish and a second whole sign-off
+  run; clock slew at TT of 105 ps on one leaf of the crossbar (34 pins)
+  against 60 ps;
+- the top's detailed route, finish, GDS and whole sign-off run;
+- the top's clock tree: the configuration crossing's capture branch came out
+  about 190 ps late after legalization (run K2), which gives setup -361.8 ps
+  and hold -161.9 ps at global route and a skew of 276 ps across the
+  hierarchy. The tree must be balanced again after legalization, with a clone
+  of the capture gate in each band;
+- flat timing, insertion and skew across the hierarchy on extracted
+  parasitics, SLVT share and IR of the routed top, and the scan shift of the
+  routed top;
 - three surviving mutants at the top, argued equivalent or timing-only in
   `runs/b4_mutant_survivors.rst`, without a formal proof;
 - the workload's throughput is met only in the sustained window (from
   output row 16 of a band on); over a whole 160-row band, window fill
   included, the slowest slice gives 596;
-- RTL freeze, both ECOs and the hand-off views.
+- both ECOs and the hand-off views.
 
 ## Using it
 
     make slice-place          # synthesis, floorplan, power grid, scan, placement of twc_slice
-    make slice-cts slice-route slice-finish slice-views
-    make top-place            # the same for ohrid_twc, with the slice views
+    make slice-cts slice-route slice-closure slice-finish slice-views
+    make top-place top-cts top-route top-finish   # the same for ohrid_twc, with the slice views
+    make signoff              # both levels to GDS, both whole sign-off runs, hierarchy checks
     make check-scan-shift check-four-state check-hierarchy
     make ci                   # the checks that CI runs (also .ci/run)
     python3 model/twc_throughput.py --scale 1.22 --disparity 8
