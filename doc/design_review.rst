@@ -87,8 +87,8 @@ passes on the design, and the run records hold the results.
        rises to 10 cycles (11 once the filter took the spare cycle). On the
        slice of 92.0 x 278.6 um the conflict check keeps 82.2 ps placed (run
        S3) and 82.4 ps after the clock tree (run C1). The earlier outline kept
-       80.0 ps at global route (run R1), with no margin left; the routed figure
-       is still to come.
+       80.0 ps at global route (run R1), with no margin left. Routed and
+       extracted, the slice keeps 80.2 ps (run F1), 0.2 ps over the reserve.
      - placed timing of twc_slice, with the conflict check's slack against its
        80 ps reserve
    * - 7
@@ -98,8 +98,9 @@ passes on the design, and the run records hold the results.
      - serious
      - Fixed in the plan. The 3% is shared as 2.5% for the top and 0.5% for a
        slice, and each bump is modelled as its 16 um pad on the M9 straps
-       (feed points in signoff/ohrid_twc_bumps.toml). No static IR run has
-       been made yet.
+       (feed points in signoff/ohrid_twc_bumps.toml). The routed slice drops
+       0.48% (3.39 mV) in its sign-off run (run W1); the top's static IR has
+       not run yet.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and
@@ -122,9 +123,11 @@ passes on the design, and the run records hold the results.
      - All east-west wiring of the top runs in a north band of 25 um. At the
        last slice about 787 wires meet 683 usable M4 and M6 tracks.
      - moderate
-     - Fixed in the plan. Coordinates are sent serially, and the north band is
-       35 um high (die 636.9 x 313.7 um). The top's global route, which
-       confirms the count, has not run yet.
+     - Fixed in the plan. Coordinates are sent serially. A 35 um band
+       overflowed in 12,861 gcells (run G1), because the band's western half
+       was 42 to 55% full of cells, so the band is now 45 um high (die 636.9 x
+       323.7 um). The top's global route then ends with no overflow, M4 at 25%
+       and M6 at 19% of their tracks (run G2).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -136,8 +139,12 @@ passes on the design, and the run records hold the results.
        tree takes 272 to 328 ps at SS (run C1), above its share. A trial top
        tree on a superseded placement reached the slice pins at 306 to 325 ps
        and the top's registers at 540 to 618 ps, 517 to 650 ps across the
-       hierarchy with 132 ps of skew. The finding stays open until the tree of
-       the current placement meets 595 and 100 ps.
+       hierarchy with 132 ps of skew. With SLVT trunk inverters the trunk
+       reaches the slice pins at 263 to 271 ps and the slices' registers stay
+       within 474 to 594 ps (run K2). The top's registers span 459 to 735 ps,
+       because the configuration crossing's capture branch came out late after
+       legalization, so the skew is 276 ps. The finding stays open until the
+       tree meets 595 and 100 ps.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows

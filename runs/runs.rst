@@ -73,11 +73,12 @@ K2    c7e884d     ohrid_twc  clock tree       -290.6    -41571  -3.8   \-       
                                                                                                    skew 276 ps; 60,739 cells
 G2    c7e884d     ohrid_twc  global route     -361.8    -24521  -161.9 0         \-   9,711 +     on K2; the config crossing's capture
                                                                                                    branch arrives about 190 ps late
-E1    072a346     twc_slice  closure          +5.6 est  \-      +4.7   \-        577  \-           on R3: scan_en buffered (88 cells),
-                                                                                                   138 hold buffers; router 3,694 to
-                                                                                                   577 violations after three passes
-D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        6,390 \-          on G2: 33,911 router violations after
-                                                                                                   the first pass, 6,390 after the second
+E1    072a346     twc_slice  closure          +0.7      0       +5.4   \-        0    12,168       on R3: scan_en buffered (88 cells),
+                                                                                                   138 hold buffers, 51,627 cells; conflict
+                                                                                                   check 78.0 ps, 2 ps under its reserve
+D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        824  \-           on G2: router violations 33,911 after
+                                                                                                   the first pass, 824 after the seventh;
+                                                                                                   still running
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
@@ -115,8 +116,10 @@ congestion map of the global route before repair is runs/twc_slice_congestion.pn
 the two hot areas of the central channel are the row table (upper) and the
 crossbar and filters (lower).
 
-E1 and D1 were still running when this table was written; their figures are
-those of the router's passes that had ended. The records of this pass are
+D1 was still running when this table was written; its figures are those of
+the router's passes that had ended. E1 took 106 minutes, most of it in the
+detailed router, which went from 3,694 violations after its first pass to 0
+after its seventh. The records of this pass are
 runs/w1_slice_signoff.rst (F1, W1, E1), runs/t9_top_band.rst (T6 to T9) and
 runs/k2_top_clock_route.rst (K2, G2). The top runs from T8 on read the slice
 views of C1 for placement and those of F1 from the clock tree on.

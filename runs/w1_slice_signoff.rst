@@ -60,16 +60,21 @@ changed are legalized with the others locked, and the changed nets are routed
 again by the detailed router on the existing wiring.
 
 =======================  ===================  ========================
-Figure                   F1                   E1 (repair's estimate)
+Figure                   F1                   E1
 =======================  ===================  ========================
-setup at SS              -6.3 ps              +5.6 ps
-hold at FF               -0.3 ps              +4.7 ps
-inserted cells           \-                   226 (88 scan enable,
-                                              138 hold)
-router violations        0                    3,694 after the first pass
+setup at SS              -6.3 ps              +0.7 ps
+hold at SS               +25.0 ps             +27.1 ps
+hold at FF               -0.3 ps              +5.4 ps
+conflict-check slack     80.2 ps              78.0 ps
+insertion at SS          258.9 to 323.2 ps    259.5 to 324.2 ps
+cells                    51,401               51,627 (226 inserted,
+                                              11 resized)
+router violations        0                    0 (3,694 after the first
+                                              pass, 0 after the seventh)
+run time                 \-                   106 minutes
 =======================  ===================  ========================
 
-The router's first pass on E1 visits the whole slice and takes about 28
-minutes at 6 threads, so the stage takes over an hour. The figures after its
-extraction, and the second whole run on them, are in the table of runs when
-they exist. The clock slew at TT is not repaired by E1.
+E1 meets setup and hold at both corners on its own extraction, but the
+conflict check lost 2.2 ps to the rerouted nets and now keeps 78.0 ps, 2 ps
+under the 80 ps that ECO A needs. The clock slew at TT is not repaired by E1.
+The second whole run on E1 is listed in the table of runs.

@@ -18,27 +18,30 @@ clocks, structure and record. The misses are the slice's unbuffered scan
 enable, setup of -6.3 ps at SS, and clock slew at TT on one leaf. The
 structure miss is two configuration inputs that only assertions read, which
 the configuration now lists as allowed. Record needs a whole run made with
-`--record`. The closure stage on the routed slice (run E1) buffers the scan enable
-and repairs setup and hold. The top is placed on a 45 um north band (run T9),
+`--record`. The closure stage on the routed slice (run E1) then buffered the
+scan enable and repaired setup and hold. It routed clean and reads +0.7 ps
+setup at SS and +5.4 ps hold at FF, with the conflict check at 78.0 ps, 2 ps
+under its reserve. The top is placed on a 45 um north band (run T9),
 has its clock tree with an SLVT trunk (run K2) and a global route without
 overflow (run G2), and its detailed route was still running when these figures
 were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 (the slice's RTL is unchanged since `072a346`), with the flow scripts of commit
-`a023732`. Each figure names its run in `runs/`.
+`a023732`. Each figure names its run in `runs/`. CI (`make ci`) passed 10 of
+10 steps in a fresh clone of `a023732`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1) | F1, W1 |
-| Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF | W1 |
+| Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1); +0.7 ps after closure | W1, E1 |
+| Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF (W1); +27.1 and +5.4 ps after closure | W1, E1 |
 | Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable; hold +25.0 ps | W1 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -7.9 ps, 6 endpoints | T9 |
 | Setup and hold after the top's tree and global route | 0 ps | setup -361.8 ps at SS, hold -161.9 ps at FF | G2 |
-| Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed and extracted | F1 |
+| Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed; 78.0 ps after closure, 2 ps short | F1, E1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 48.4% routed | W1 |
+| Slice utilization | 47% | 48.4% routed, 48.5% after closure | W1, E1 |
 | Channels between slices | 12 um | 9.9 um in the top floorplan | T9 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
@@ -50,7 +53,7 @@ were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 | Cells, top without slices (estimate 16,000; ceiling 32,000) | | 39,137 synthesized, 61,067 after the tree and hold repair | G2 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
-| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in) | F1, T5 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in) | F1, E1, T5 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -79,9 +82,12 @@ whole sign-off runs and the hierarchy checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- the slice's closure stage (run E1), its finish and a second whole sign-off
-  run; clock slew at TT of 105 ps on one leaf of the crossbar (34 pins)
-  against 60 ps;
+- the slice's scan enable: the closure stage's buffer tree (run E1) brought
+  its slew from 86 ns to 566 ps, still over the 320 ps limit at 4,217 SE pins
+  at SS, because its BUFx4f cluster buffers drive up to 100 pins each;
+- the slice's clock slew at TT of 105 ps on one leaf of the crossbar (34
+  pins) against 60 ps, and the conflict check's reserve, 78.0 ps against
+  80 ps after the closure stage (run E1);
 - the top's detailed route, finish, GDS and whole sign-off run;
 - the top's clock tree: the configuration crossing's capture branch came out
   about 190 ps late after legalization (run K2), which gives setup -361.8 ps
