@@ -76,8 +76,11 @@ G2    c7e884d     ohrid_twc  global route     -361.8    -24521  -161.9 0        
 E1    072a346     twc_slice  closure          +0.7      0       +5.4   \-        0    12,168       on R3: scan_en buffered (88 cells),
                                                                                                    138 hold buffers, 51,627 cells; conflict
                                                                                                    check 78.0 ps, 2 ps under its reserve
-D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        824  \-           on G2: router violations 33,911 after
-                                                                                                   the first pass, 824 after the seventh;
+W2    072a346     twc_slice  sign-off run     +0.7      0       +5.0   \-        0    12,168       whole run on E1 with --record: 24
+                                                                                                   checks pass; open: clocks (TT slew)
+                                                                                                   and electrical (scan enable slew)
+D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        659  \-           on G2: router violations 33,911 after
+                                                                                                   the first pass, 659 after the eighth;
                                                                                                    still running
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 

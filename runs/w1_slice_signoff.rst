@@ -77,4 +77,11 @@ run time                 \-                   106 minutes
 E1 meets setup and hold at both corners on its own extraction, but the
 conflict check lost 2.2 ps to the rerouted nets and now keeps 78.0 ps, 2 ps
 under the 80 ps that ECO A needs. The clock slew at TT is not repaired by E1.
-The second whole run on E1 is listed in the table of runs.
+The second whole run, W2 on E1 with --record, passes 24 checks. Slack and
+structure now pass (setup +0.7 ps at SS, hold +5.0 ps at FF, shift +2.74 ns).
+Two stay open. Clocks is the same slew at TT (105.7 ps at 34 pins).
+Electrical is the scan enable: its slew fell from 86 ns to 566 ps at the trunk
+buffers' inputs, still over 320 ps at 4,217 SE pins at SS, because the BUFx4f
+cluster buffers drive up to 100 pins each and the port drives the trunk
+across the slice. Stronger cluster buffers and a trunk buffer beside the port
+are the next closure round.

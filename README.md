@@ -11,17 +11,18 @@ fetch engine on a 256-bit AXI4 read master and the output collector on a
 
 ![Placed ohrid_twc (run T9, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_place.png)
 
-**Status: not signed off.** The slice is routed to GDS on its 2:1 outline and
-has had its whole `signoff run` (run W1). DRC, LVS, equivalence, IR, power,
-bench, mutants and coverage pass there. Five checks miss: slack, electrical,
-clocks, structure and record. The misses are the slice's unbuffered scan
-enable, setup of -6.3 ps at SS, and clock slew at TT on one leaf. The
-structure miss is two configuration inputs that only assertions read, which
-the configuration now lists as allowed. Record needs a whole run made with
-`--record`. The closure stage on the routed slice (run E1) then buffered the
-scan enable and repaired setup and hold. It routed clean and reads +0.7 ps
-setup at SS and +5.4 ps hold at FF, with the conflict check at 78.0 ps, 2 ps
-under its reserve. The top is placed on a 45 um north band (run T9),
+**Status: not signed off.** The slice is routed to GDS on its 2:1 outline,
+closed by a scripted stage on its routed database, and judged whole by
+`signoff run` twice. The first run (run W1) missed slack, electrical, clocks,
+structure and record, on an unbuffered scan enable, setup of -6.3 ps at SS,
+clock slew at TT on one leaf, and two configuration inputs that only
+assertions read (now listed as allowed). The closure stage (run E1) then
+buffered the scan enable and repaired setup and hold. It routed clean and
+reads +0.7 ps setup at SS and +5.4 ps hold at FF, with the conflict check at
+78.0 ps, 2 ps under its reserve. The second run (run W2, on E1) passes 24
+checks, DRC, LVS, equivalence, IR, power, bench, mutants and coverage among
+them, and leaves two open: clocks (slew at TT on one leaf) and electrical (the
+scan enable's slew). The top is placed on a 45 um north band (run T9),
 has its clock tree with an SLVT trunk (run K2) and a global route without
 overflow (run G2), and its detailed route was still running when these figures
 were taken. The figures below come from the RTL of commit `c7e884d`, frozen
@@ -35,7 +36,7 @@ were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 |---|---|---|---|
 | Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1); +0.7 ps after closure | W1, E1 |
 | Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF (W1); +27.1 and +5.4 ps after closure | W1, E1 |
-| Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable; hold +25.0 ps | W1 |
+| Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable (W1); +2.74 ns after closure | W1, W2 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -7.9 ps, 6 endpoints | T9 |
 | Setup and hold after the top's tree and global route | 0 ps | setup -361.8 ps at SS, hold -161.9 ps at FF | G2 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed; 78.0 ps after closure, 2 ps short | F1, E1 |
@@ -46,9 +47,9 @@ were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 459 to 735 ps, skew 276 ps, at SS on placement estimates; the slices' registers 474 to 594 ps | K2 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | slice 0.48% (3.39 mV); top not run | W1 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | slice 0.48% (3.39 mV); top not run | W1, W2 |
 | Power of the slice, workload activity at 888 ps | | 68.2 mW, of it 49.8 mW in the SRAMs | W1 |
-| DRC, LVS and equivalence (slice) | clean | 0 DRC, LVS and equivalence pass | W1 |
+| DRC, LVS and equivalence (slice) | clean | 0 DRC, LVS and equivalence pass | W1, W2 |
 | Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,401 routed (48,154 counted by sign-off) | W1 |
 | Cells, top without slices (estimate 16,000; ceiling 32,000) | | 39,137 synthesized, 61,067 after the tree and hold repair | G2 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
