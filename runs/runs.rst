@@ -79,8 +79,8 @@ E1    072a346     twc_slice  closure          +0.7      0       +5.4   \-       
 W2    072a346     twc_slice  sign-off run     +0.7      0       +5.0   \-        0    12,168       whole run on E1 with --record: 24
                                                                                                    checks pass; open: clocks (TT slew)
                                                                                                    and electrical (scan enable slew)
-D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        659  \-           on G2: router violations 33,911 after
-                                                                                                   the first pass, 659 after the eighth;
+D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        397  \-           on G2: router violations 33,911 after
+                                                                                                   the first pass, 397 after the 13th;
                                                                                                    still running
 ====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
 
