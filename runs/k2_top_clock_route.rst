@@ -45,6 +45,11 @@ the next is at 565 ps. Without that branch the hierarchy spans 459 to 594 ps,
 a skew of 135 ps, still over 100 ps.
 
 G2 routed K2 globally with no overflow (M2 27%, M4 25%, M6 19% of tracks).
+Its congestion map (runs/ohrid_twc_congestion.png) still shows the band
+west of the fetch engine at the highest use, with the slices drawn full
+because they block M1 to M6. The detailed route that followed (run D1) went
+from 33,911 violations to 397 in 13 passes of about 13 minutes each, most of
+them M2 end-of-line and spacing in that part of the band.
 repair_design on global-route parasitics stopped with EST-0104 (inconsistent
 parasitics state), and the router's incremental mode crashed in its callback
 when a repaired cell moved (signal 11 in GlobalRouter::addDirtyNet). The

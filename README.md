@@ -30,6 +30,11 @@ were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 `a023732`. Each figure names its run in `runs/`. CI (`make ci`) passed 10 of
 10 steps in a fresh clone of `a023732`.
 
+The routed slice (run E1) is runs/twc_slice_route.png, and the top's global
+route congestion (run G2) is runs/ohrid_twc_congestion.png.
+
+![Routed twc_slice (run E1, 92.0 x 278.6 um): eight SRAMs in two columns, the crossbar, merge unit and filters in the central channel](runs/twc_slice_route.png)
+
 ## Targets and results
 
 | target | limit | result | run |
@@ -55,7 +60,7 @@ were taken. The figures below come from the RTL of commit `c7e884d`, frozen
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
 | Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in) | F1, E1, T5 |
-| Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels | checks/four_state.py |
+| Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
 synthesis gave about 41,000 cells a slice and 39,000 for the top, so six
