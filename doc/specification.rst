@@ -1084,6 +1084,18 @@ routed from it, and the base revision of the hand-off is built from it. A later
 change to rtl/ must name the report line, review finding or failing test that
 calls for it. The two ECOs below are the planned exceptions.
 
+The changes made after the freeze are listed in the table below.
+
+=========  =====================================================  ==============================================
+Module     Change                                                 Report that called for it
+=========  =====================================================  ==============================================
+ohrid_twc  frame_done is registered once between the output       clock tree of the top (run K3): setup -181.3 ps
+           collector and the frame control, so BUSY, FRAME_COUNT  at SS from u_output_collector/frame_done to
+           and IRQ_STATUS.FRAME_DONE change one clk_core cycle    u_frame_control.frame_count, seven BUFx16f
+           later                                                  repeaters across the die; -227.7 ps at global
+                                                                  route (run G3)
+=========  =====================================================  ==============================================
+
 21.2 ECOs
 ---------
 

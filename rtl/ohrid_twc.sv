@@ -257,11 +257,22 @@ module ohrid_twc #(
   logic frame_start;
   logic frame_busy;
   logic frame_done;
+  logic frame_done_collector;
   logic bus_error;
   logic fetch_idle;
 
   // A new configuration waits until the fetch engine has left the last frame
   assign config_accept = !frame_busy && fetch_idle;
+
+  // The output collector stands in the east band, some 600 um from the frame
+  // control, so its frame-done pulse is registered once on the way.
+  always_ff @(posedge clk_core) begin
+    if (!reset_control_n) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= frame_done_collector;
+    end
+  end
 
   twc_frame_control u_frame_control (
     .clk_core           (clk_core),
@@ -539,7 +550,7 @@ module ohrid_twc #(
     .band_start         (band_start),
     .band_active        (band_active),
     .frame_records_done (frame_records_done),
-    .frame_done         (frame_done)
+    .frame_done         (frame_done_collector)
   );
 
 endmodule
