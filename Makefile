@@ -51,7 +51,7 @@ define slice_stage
 endef
 
 .PHONY: ci slice-interface slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
-	slice-cts slice-groute slice-route slice-closure slice-finish slice-clean
+	slice-cts slice-groute slice-route slice-closure slice-finish slice-clean slice-early-views
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -144,6 +144,24 @@ $(SLICE_DIR)/twc_slice_%.lib: $(SLICE_DIR)/8_finish.odb $(SLICE_SCRIPTS)/slice_v
 		> $(SLICE_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_DIR)/views_$*.log; exit 1)
 
 $(SLICE_DIR)/twc_slice.lef: $(SLICE_DIR)/twc_slice_SS.lib ;
+
+# Early views from the clock tree, on placement estimates, so that the top can
+# be placed and its tree built while the slice routes
+SLICE_EARLY_DIR := $(SLICE_DIR)/early_views
+slice-early-views: $(SLICE_EARLY_DIR)/twc_slice_slow.lib $(SLICE_EARLY_DIR)/twc_slice_fast.lib
+
+$(SLICE_EARLY_DIR)/twc_slice_%.lib: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/slice_views.tcl \
+		$(REPO_ROOT)/constraints/twc_slice_views.sdc
+	mkdir -p $(SLICE_EARLY_DIR)
+	SLICE_CORNER=$* SLICE_VIEWS_STAGE=6_cts SLICE_VIEWS_DIR=$(SLICE_EARLY_DIR) \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl \
+		> $(SLICE_EARLY_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_EARLY_DIR)/views_$*.log; exit 1)
+
+$(SLICE_EARLY_DIR)/twc_slice_slow.lib: $(SLICE_EARLY_DIR)/twc_slice_SS.lib
+	cp $< $@
+
+$(SLICE_EARLY_DIR)/twc_slice_fast.lib: $(SLICE_EARLY_DIR)/twc_slice_FF.lib
+	cp $< $@
 
 # Pin views of the placed slice, which are all that the top's synthesis reads
 slice-interface: $(SLICE_DIR)/twc_slice_interface.lib

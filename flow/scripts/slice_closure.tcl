@@ -82,64 +82,29 @@ set before [design_state $block]
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# Case analysis holds scan_en in the functional SDC, so no repair ever buffered
-# it, and the port drove every SE pin (6.35 pF). The pins are split into
-# clusters by 20 um bins, a bin with more than 100 pins into strips along y,
-# and each cluster gets a buffer at its centre. About 100 SE pins and their
-# wire come to 125 fF, within the 184 fF limit of BUFx4f.
+# A database whose scan enable was left unbuffered gets clusters of up to 100
+# SE pins in 20 um bins, each with a BUFx4f at its centre.
 set enable_cell  BUFx4f_ASAP7_75t_R
 set enable_bin   20
 set enable_limit 100
 
-proc buffer_clusters {net bin_um limit cell prefix} {
-  global block dbu
-  set bins [dict create]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    set key [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]]
-    dict lappend bins $key [list [$iterm getInst] [$iterm getMTerm] $x $y]
-  }
-  set buffers {}
-  dict for {key loads} $bins {
-    set loads  [lsort -integer -index 3 $loads]
-    set strips [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size   [expr {([llength $loads] + $strips - 1) / $strips}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
-        lassign $load inst mterm x y
-        lappend pins [get_pins "[$inst getName]/[$mterm getName]"]
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {double($sum_x) / [llength $pins] / $dbu}]
-      set y [expr {double($sum_y) / [llength $pins] / $dbu}]
-      set index [llength $buffers]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
-      foreach iterm [[[$inst findITerm [$mterm getName]] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend buffers [$iterm getInst]
-        }
-      }
-    }
-  }
-  return $buffers
-}
 
+# The clock-tree stage now builds this tree, and the port then drives one
+# buffer. The clusters are made only for a database without it.
 set enable_net [[$block findBTerm scan_en] getNet]
-set enable_buffers [buffer_clusters $enable_net $enable_bin $enable_limit $enable_cell scan_enable]
+set enable_buffers {}
+set trunk_buffers {}
+if {[llength [$enable_net getITerms]] > $enable_limit} {
+  set enable_buffers [buffer_clusters $enable_net $enable_bin $enable_limit $enable_cell scan_enable]
 
-# Trunk
-# Some 80 cluster buffers and a wire over the whole slice would still exceed
-# the port's driver, so they are grouped again in bins of a quarter of the
-# slice height, and the port drives eight trunk buffers.
-set core       [$block getCoreArea]
-set trunk_bin  [expr {int(ceil(double([$core dy]) / $dbu / 4))}]
-set trunk_buffers [buffer_clusters $enable_net $trunk_bin $enable_limit $enable_cell scan_enable_trunk]
+  # Trunk
+  # Some 80 cluster buffers and a wire over the whole slice would still exceed
+  # the port's driver, so they are grouped again in bins of a quarter of the
+  # slice height, and the port drives eight trunk buffers.
+  set core       [$block getCoreArea]
+  set trunk_bin  [expr {int(ceil(double([$core dy]) / $dbu / 4))}]
+  set trunk_buffers [buffer_clusters $enable_net $trunk_bin $enable_limit $enable_cell scan_enable_trunk]
+}
 
 set worst_fanout 0
 foreach buffer [concat $enable_buffers $trunk_buffers] {

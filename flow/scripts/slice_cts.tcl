@@ -63,14 +63,16 @@ $pin_buffer setLocation $pin_x [expr {[[$block getCoreArea] yMax] - 2 * [[$pin_b
 $pin_buffer setPlacementStatus PLACED
 detailed_placement
 
-# LVT buffers on the M5 wire estimate, with clusters of up to 30 registers
+# LVT buffers on the M5 wire estimate, with clusters of up to 24 registers
+# within 40 um. Clusters of 30 within 60 um left one crossbar leaf at 105 ps
+# of clock slew at TT, against 60 ps (run W1).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 report_cts
 
@@ -96,14 +98,15 @@ proc free_running_nets {net} {
 # Each SRAM is clocked through two buffers of its own: one beside the feeding
 # net's driver, which keeps the long wire off the tree, and one beside the
 # clock pin, which loads as much as 40 registers. The SRAMs are clocked about
-# 50 ps ahead of the registers' mean: their inputs then meet the macro's 50 ps
+# 30 ps ahead of the registers' mean: their inputs then meet the macro's 50 ps
 # hold with few hold buffers, out of more than 200 ps of setup slack, and the
-# read data gains the same. The feed is the free-running net whose arrival
+# read data gains the same. At 50 ps ahead (run C1) the SRAM clocks took half
+# of the 100 ps of skew allowed across the hierarchy. The feed is the free-running net whose arrival
 # comes nearest that aim, counting 55 ps for the two buffers and 0.15 ps for
 # every um of wire, and no net feeds two SRAMs.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set sram_aim [expr {[mean_clock_arrival clk_core SS] - 50}]
+set sram_aim [expr {[mean_clock_arrival clk_core SS] - 30}]
 set candidates {}
 foreach net [free_running_nets $tree_net] {
   set driver [[$net getFirstOutput] getInst]
@@ -171,6 +174,37 @@ foreach iterm $sram_clocks {
 # Tree legalized before repair
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Case analysis holds scan_en in the functional SDC, so repair passes over it
+# (repair_design left it alone with the case analysis released as well),
+# though it switches in shift mode and reaches every SE pin. The tree is built
+# here: clusters of at most 50 SE pins in 15 um bins, a trunk buffer for the
+# clusters of each quarter of the slice, and a buffer under the port pin that
+# drives the trunk.
+set enable_port [$block findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+set enable_clusters [buffer_clusters $enable_net 15 50 BUFx4f_ASAP7_75t_L scan_enable]
+set core      [$block getCoreArea]
+set trunk_bin [expr {int(ceil(double([$core dy]) / $dbu / 4))}]
+set enable_trunk [buffer_clusters $enable_net $trunk_bin 30 BUFx12f_ASAP7_75t_L scan_enable_trunk]
+
+lassign [$enable_port getFirstPinLocation] found pin_x pin_y
+set inset [expr {round(2.2 * $dbu)}]
+set pin_x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+set pin_y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+set port_loads [lmap iterm [$enable_net getITerms] {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_loads \
+  -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable_port
+puts "Scan enable: [llength $enable_clusters] cluster buffers, [llength $enable_trunk] trunk buffers and a port buffer"
+
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Repair after the tree

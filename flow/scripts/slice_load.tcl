@@ -182,3 +182,50 @@ proc stage_summary {name} {
   }
   close $report
 }
+
+# ------------------------------------------------------------------------------
+# Buffer clusters
+# ------------------------------------------------------------------------------
+
+# The loads of a net are split by square bins, a bin with more than the limit
+# into strips along y, and each cluster gets a buffer at its centre. Returns
+# the new buffers.
+proc buffer_clusters {net bin_um limit cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set key [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]]
+    dict lappend bins $key [list [$iterm getInst] [$iterm getMTerm] $x $y]
+  }
+  set buffers {}
+  dict for {key loads} $bins {
+    set loads  [lsort -integer -index 3 $loads]
+    set strips [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size   [expr {([llength $loads] + $strips - 1) / $strips}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lassign $load inst mterm x y
+        lappend pins [get_pins "[$inst getName]/[$mterm getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+      set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+      set index [llength $buffers]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
+      foreach iterm [[[$inst findITerm [$mterm getName]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $buffers
+}

@@ -246,6 +246,74 @@ proc tap_registers {clock net points inputs} {
   return $taps
 }
 
+# Clock gates whose registers lie far apart
+# The configuration crossing's capture gate clocks registers that stand beside
+# their loads all over the die. Its one branch then spanned the die, and after
+# legalization a leaf drove 215 um of wire with 649 ps of slew (run K2). Such a
+# gate gets a copy for each tap point near its registers, placed among them,
+# so that every branch stays local. The copies share the gate's enable and
+# test inputs.
+set gate_span_limit [um 150]
+proc split_gate {gate points} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} { return 0 }
+  set groups [dict create]
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend groups [nearest_point $points $x $y] $iterm
+  }
+  if {![llength $xs]} { return 0 }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $::gate_span_limit || [dict size $groups] < 2} { return 0 }
+
+  set copies 0
+  dict for {index iterms} $groups {
+    if {$copies == 0} {
+      set copy $gate
+      set net  $output
+    } else {
+      set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_tap_$index"]
+      foreach pin {CLK ENA SE} {
+        set input [[$gate findITerm $pin] getNet]
+        if {$input ne "NULL"} { [$copy findITerm $pin] connect $input }
+      }
+      set net [odb::dbNet_create $::block "[$output getName]_tap_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend ::gates $copy
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts [format "  %-48s %4.0f um of span, %d copies" [$gate getName] [expr {$span / double($::dbu)}] $copies]
+  return [expr {$copies - 1}]
+}
+
+set gate_copies 0
+foreach gate $gates {
+  incr gate_copies [split_gate $gate $tap_points]
+}
+puts "Clock gates copied by tap point: $gate_copies"
+move_into_bands
+
 set register_taps [tap_registers clk_core $core_net $tap_points \
   [lmap distance $tap_distances { hub_net $distance }]]
 
@@ -350,6 +418,11 @@ foreach net [concat $hub_nets [list $apb_net]] {
     }
   }
 }
+# The tree builder's buffers of a branch can stand over a slice, where no row
+# is. They are moved into the bands and legalized before the branches are
+# balanced, so that the balance sees their final wires.
+move_into_bands
+detailed_placement
 write_db $top_dir/6_0_cts_tree.odb
 
 set_propagated_clock [all_clocks]
@@ -516,43 +589,56 @@ puts [format "Before balance: slice pins up to %.1f ps, latest clk_core branch %
 puts [format "Targets: clk_core registers %.1f ps, slice pins %.1f ps, clk_apb %.1f ps" \
   $target(clk_core) $slice_target $target(clk_apb)]
 
-set last_state {}
-for {set round 1} {$round <= 6} {incr round} {
-  set worst 0.0
+# The pads stand on their heads until they are legalized. After the first
+# pass the tree is legalized and measured again, and a second pass corrects
+# what legalization moved.
+set clock_file $top_dir/6_cts_clock.rpt
+file delete $clock_file
+foreach {pass rounds} {1 6 2 3} {
+  set last_state {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set worst 0.0
 
-  # Slice pins
-  foreach driver $slice_drivers slice $slices {
-    set error [expr {$slice_target - [dict get $slice_arrival [$slice getName]]}]
-    set worst [expr {max($worst, abs($error))}]
-    if {abs($error) > $tolerance} { shift_head [$driver findITerm A] $error }
-  }
-
-  # Register branches: a tap first takes the delay that all its branches
-  # share, a gate then the rest of its own.
-  set tap_shift [dict create]
-  dict for {head value} $means {
-    set tap   [dict get $branch_tap $head]
-    set error [expr {$target([head_clock $head]) - $value}]
-    set worst [expr {max($worst, abs($error))}]
-    if {![dict exists $tap_shift $tap] || $error < [dict get $tap_shift $tap]} {
-      dict set tap_shift $tap $error
+    # Slice pins
+    foreach driver $slice_drivers slice $slices {
+      set error [expr {$slice_target - [dict get $slice_arrival [$slice getName]]}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) > $tolerance} { shift_head [$driver findITerm A] $error }
     }
-  }
-  dict for {tap shared} $tap_shift {
-    set tap_head [$tap findITerm A]
-    set applied [expr {abs($shared) > $tolerance ? [shift_head $tap_head $shared] : 0}]
+
+    # Register branches: a tap first takes the delay that all its branches
+    # share, a gate then the rest of its own.
+    set tap_shift [dict create]
     dict for {head value} $means {
-      if {[dict get $branch_tap $head] ne $tap || $head eq $tap_head} continue
-      set error [expr {$target([head_clock $head]) - $value - $applied}]
-      if {abs($error) > $tolerance} { shift_head $head $error }
+      set tap   [dict get $branch_tap $head]
+      set error [expr {$target([head_clock $head]) - $value}]
+      set worst [expr {max($worst, abs($error))}]
+      if {![dict exists $tap_shift $tap] || $error < [dict get $tap_shift $tap]} {
+        dict set tap_shift $tap $error
+      }
     }
-  }
-  puts [format "Balance round %d: worst error %.1f ps before, %d pads" $round $worst $pad_count]
-  set pad_state [lsort [dict values $pads]]
-  if {$worst <= $tolerance || ($round > 1 && $pad_state eq $last_state)} break
-  set last_state $pad_state
+    dict for {tap shared} $tap_shift {
+      set tap_head [$tap findITerm A]
+      set applied [expr {abs($shared) > $tolerance ? [shift_head $tap_head $shared] : 0}]
+      dict for {head value} $means {
+        if {[dict get $branch_tap $head] ne $tap || $head eq $tap_head} continue
+        set error [expr {$target([head_clock $head]) - $value - $applied}]
+        if {abs($error) > $tolerance} { shift_head $head $error }
+      }
+    }
+    puts [format "Balance pass %d round %d: worst error %.1f ps before, %d pads" $pass $round $worst $pad_count]
+    set pad_state [lsort [dict values $pads]]
+    if {$worst <= $tolerance || ($round > 1 && $pad_state eq $last_state)} break
+    set last_state $pad_state
 
-  measure_registers
+    measure_registers
+    set slice_arrival [slice_arrivals slow]
+    set means [branch_means]
+  }
+
+  move_into_bands
+  detailed_placement
+  clock_report "Clock tree after balance pass $pass, legalized" $clock_file
   set slice_arrival [slice_arrivals slow]
   set means [branch_means]
 }
@@ -573,21 +659,15 @@ proc stray_registers {} {
   return [lsort -real -index 2 $strays]
 }
 
-set clock_file $top_dir/6_cts_clock.rpt
-file delete $clock_file
-clock_report "Clock tree before legalization" $clock_file
 set strays [stray_registers]
 puts "Registers more than 40 ps off their target: [llength $strays]"
 foreach stray [lrange $strays 0 20] { puts "  $stray" }
-
-# ------------------------------------------------------------------------------
-# Legalization and repair
-# ------------------------------------------------------------------------------
-
-move_into_bands
-detailed_placement
-clock_report "Clock tree after legalization" $clock_file
 puts "tree balanced after [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 write_db $top_dir/6_1_cts_tree.odb
 
 # The port budgets count from the mean clock arrival at the registers, which

@@ -204,6 +204,12 @@ proc buffer_by_area {net_name cell bin_um} {
 }
 
 release_regions
+
+# Cells are legalized one site apart. The detailed route of run D1 spent most
+# of its passes on M2 end-of-line and spacing faults between abutting cells in
+# the fullest part of the north band, and the bands hold cells at about 30%.
+set_placement_padding -global -left 1 -right 1
+
 set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 buffer_by_area [[[$port_buffer findITerm Y] getNet] getName] BUFx4f_ASAP7_75t_R 40
 # Each move into the bands can leave a long wire behind a buffer (one of

@@ -56,6 +56,7 @@ proc top_settings {} {
   set_parasitics
   set_wire_rc -clock -h_resistance 5.93e-3 -h_capacitance 1.76e-1 -v_resistance 6.27e-3 -v_capacitance 1.47e-1
   set_routing_layers -signal M2-M7 -clock M5-M7
+  set_placement_padding -global -left 1 -right 1
   foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* *_ASAP7_75t_SL} {
     set_dont_use [get_lib_cells */$pattern]
   }
