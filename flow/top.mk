@@ -24,6 +24,14 @@ SLICE_LIB_FAST ?= $(SLICE_VIEWS)/twc_slice_fast.lib
 SLICE_LIB_PINS ?= $(SLICE_VIEWS)/twc_slice_interface.lib
 SLICE_LEF_PINS ?= $(SLICE_VIEWS)/twc_slice_interface.lef
 
+# Early views from the slice's clock tree, which serve the top from floorplan
+# to detailed route, so that the top is built while the slice routes. The
+# closure stage and the finish time the top on the routed slice's views.
+SLICE_EARLY      ?= $(SLICE_VIEWS)/early_views
+SLICE_EARLY_LEF  ?= $(SLICE_EARLY)/twc_slice.lef
+SLICE_EARLY_SLOW ?= $(SLICE_EARLY)/twc_slice_slow.lib
+SLICE_EARLY_FAST ?= $(SLICE_EARLY)/twc_slice_fast.lib
+
 # DFFHQx4 has no scan twin, and the platform's list is replaced on the command
 # line only.
 TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -32,7 +40,9 @@ TOP_ENV = TOP_DIR=$(abspath $(TOP_DIR)) NUM_SLICES=$(NUM_SLICES) THREADS=$(TOP_T
           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) \
           SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           PROJECT_DIR=$(REPO_ROOT) SCAN_INSERT=$(abspath $(SCAN_INSERT))
-TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_ENV_EARLY = $(TOP_ENV) SLICE_LEF=$(abspath $(SLICE_EARLY_LEF)) \
+          SLICE_LIB_SLOW=$(abspath $(SLICE_EARLY_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_EARLY_FAST))
+TOP_OPENROAD = $(TOP_ENV_EARLY) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place
 
@@ -62,7 +72,7 @@ top-scan:      $(TOP_DIR)/4_scan.odb
 top-place:     $(TOP_DIR)/5_place.odb
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(REPO_ROOT)/flow/scripts/top_setup.tcl $(REPO_ROOT)/flow/scripts/top_floorplan.tcl \
-    $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+    $(SLICE_EARLY_LEF) $(SLICE_EARLY_SLOW) $(SLICE_EARLY_FAST)
 	$(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/2_floorplan.log; exit 1; }
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(REPO_ROOT)/flow/scripts/top_pdn.tcl
@@ -76,13 +86,13 @@ $(TOP_DIR)/5_1_global_place.odb: $(TOP_DIR)/4_scan.odb $(REPO_ROOT)/flow/scripts
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global_place.odb
 	TOP_PLACE_STEP=repair $(TOP_OPENROAD) $(REPO_ROOT)/flow/scripts/top_place.tcl > $(TOP_DIR)/5_place.log 2>&1 || { tail -40 $(TOP_DIR)/5_place.log; exit 1; }
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1
+	$(TOP_ENV_EARLY) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(REPO_ROOT)/flow/scripts/top_image.tcl > $(TOP_DIR)/5_place_image.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
 
-.PHONY: top-cts top-groute top-route top-finish
+.PHONY: top-cts top-groute top-route top-closure top-finish
 
 top-cts:    $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_1_global_route.odb
@@ -91,16 +101,16 @@ top-finish: $(TOP_DIR)/8_finish.odb $(TOP_DIR)/8_finish.gds
 
 TOP_SCRIPTS := $(REPO_ROOT)/flow/scripts
 
-# One session a stage, logged and timed beside its database
+# One session a stage, logged and timed beside its database. A fourth
+# argument gives the environment of the stage, the early views by default.
 define top_stage
-	$(TOP_ENV) $(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_DIR)/$(1).time \
+	$(or $(4),$(TOP_ENV_EARLY)) $(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_DIR)/$(1).time \
 	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_SCRIPTS)/$(3) \
 	  > $(TOP_DIR)/$(1).log 2>&1 || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }
 	@cat $(TOP_DIR)/$(1).time
 endef
 
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_setup.tcl \
-    $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_setup.tcl
 	$(call top_stage,6_cts,,top_cts.tcl)
 
 $(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.tcl
@@ -109,8 +119,16 @@ $(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.t
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_1_global_route.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(call top_stage,7_route,TOP_ROUTE_STEP=detailed,top_route.tcl)
 
-$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_finish.tcl
-	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen,top_finish.tcl)
+# Closure on the routed top: the last setup and hold misses repaired on
+# extracted parasitics, and the touched nets routed again
+top-closure: $(TOP_DIR)/7_3_closure.odb
+
+$(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_closure.tcl \
+    $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,7_3_closure,,top_closure.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_3_closure.odb $(TOP_SCRIPTS)/top_finish.tcl
+	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen,top_finish.tcl,$(TOP_ENV))
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, so it is

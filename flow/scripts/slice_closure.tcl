@@ -106,6 +106,14 @@ if {[llength [$enable_net getITerms]] > $enable_limit} {
   set trunk_buffers [buffer_clusters $enable_net $trunk_bin $enable_limit $enable_cell scan_enable_trunk]
 }
 
+# The trunk from the port buffer crosses the slice, about 770 ps of slew on
+# placement estimates. The functional SDC's case analysis makes repair pass
+# over the scan enable, so it is released for repair_design, which then
+# buffers the trunk.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 set worst_fanout 0
 foreach buffer [concat $enable_buffers $trunk_buffers] {
   set fanout [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}]

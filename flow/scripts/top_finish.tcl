@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/7_route.odb
+read_db $top_dir/7_3_closure.odb
+read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
 
 set block [ord::get_db_block]
@@ -15,9 +16,15 @@ top_settings
 # Fill
 # ------------------------------------------------------------------------------
 
-# Fillers only: the decap cells carry M1 shapes that the routed pin wiring
-# has not been kept clear of.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only, because the decap cells carry M1 shapes that the routed pin
+# wiring has not been kept clear of. Each flavour has its own, since a gap
+# takes the filler of its neighbours' threshold implant, and the trunk and
+# some repair cells are SLVT.
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
