@@ -127,6 +127,11 @@ proc move_to_loads {inst_name} {
     set front $next
   }
   if {!$count} { error "$inst_name drives no load" }
+
+  # A flop with an asynchronous clear has its own scan multiplexer in front,
+  # which moves with it (run T11 left the stream port enable's in the west).
+  set scan_mux [$::block findInst "${inst_name}_scan_mux"]
+  if {$scan_mux ne "NULL"} { lappend movers $scan_mux }
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   foreach cell $movers { $cell setLocation $x $y }
@@ -134,6 +139,16 @@ proc move_to_loads {inst_name} {
     [expr {[llength $movers] - 1}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $count]
 }
 move_to_loads {u_stream_port_enable.enable$_DFF_PN0_}
+
+# Each leaf stage of the core reset serves one unit, but global placement can
+# leave it far from that unit: the output collector's stood some 300 um of
+# wire away from its credit registers (-381 ps after the tree, run K4). Every
+# leaf stage moves to its loads as well.
+foreach inst [$block getInsts] {
+  if {[string match {*u_reset_*/rst_out_n*} [$inst getName]]} {
+    move_to_loads [$inst getName]
+  }
+}
 
 # Repair puts buffers on the straight line between their pins, over a slice or
 # a channel too, where no row is. Each such cell moves to the nearest band
