@@ -51,8 +51,13 @@ if {$route_step eq "global"} {
   # M8 and M9 carry power only.
   set_global_routing_layer_adjustment M2-M7 0.10
 
+  # The top's critical nets cross the die. The router gives the tenth of the
+  # nets with the least slack the upper layers and weighs each layer's
+  # resistance: on the tree of run K5 that took setup at SS from -273.3 to
+  # -153.8 ps and hold at FF from -38.6 to -5.8 ps, before repair.
   set congestion_report $top_dir/7_1_congestion.rpt
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
+  set route_options {-critical_nets_percentage 10 -resistance_aware}
+  global_route -congestion_iterations 30 -allow_congestion -verbose {*}$route_options \
     -congestion_report_file $congestion_report
   set overflow [marker_count $congestion_report]
   puts "global route done after [expr {[clock seconds] - $start}] s, $overflow congested gcells"
@@ -95,7 +100,8 @@ if {$route_step eq "global"} {
   # routing crashed here in the router's callback on a moved cell (run K2).
   move_into_bands
   detailed_placement
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
+  global_route -congestion_iterations 30 -allow_congestion {*}$route_options \
+    -congestion_report_file $congestion_report
   set overflow [marker_count $congestion_report]
   check_placement -verbose
   global_connect
