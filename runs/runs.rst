@@ -11,78 +11,103 @@ Each run of the flow, the bench or the models that decided something is listed
 below. Slack is setup slack at SS in func with ideal clocks unless the column
 says otherwise. A dash means the stage did not produce the figure.
 
-====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
-Run   Source      Level      Stage reached    WNS ps    TNS ps  Hold   Overflow  DRC  Area um2     Outcome
-====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
-M1    1f6da85     model      throughput       \-        \-      \-     \-        \-   \-           0.49 pairs/cycle at a row span of 32,
-                                                                                                   0.61 at 30: row envelope set to 30 rows
-B1    b163817     both       bench            \-        \-      \-     \-        \-   \-           reset_sweep, envelope, registers fail;
-                                                                                                   workload 530 over two 48-row bands
-P1    44844d2     twc_slice  placement        +14.2     0       \-     \-        \-   11,422       46.0% utilization; 7,360 supply pins of
-                                                                                                   repair cells unconnected
-S2    072a346     twc_slice  synthesis        \-        \-      \-     \-        \-   10,844       41,188 cells, SRAMs 5,618 um2 of it
-P2    072a346     twc_slice  placement        +24.6     0       \-     \-        \-   11,531       45.8% utilization, conflict check
-                                                                                                   85.1 ps, SLVT 13.5%, 44,825 cells
-T1    072a346     ohrid_twc  global place     \-        \-      \-     0.19      \-   \-           36,659 cells; die 546.3 x 283.2 um on
-                                                                                                   provisional 77 um slice views; repair
-                                                                                                   and detailed placement not completed
-B3    072a346     both       bench, mutants   \-        \-      \-     \-        \-   \-           10 of 10 runs pass; workload 619 (596
-                                                                                                   over the band); mutants pass
-B4    576042a     ohrid_twc  mutants          \-        \-      \-     \-        \-   \-           pass with 3 survivors, argued equivalent
-                                                                                                   or timing-only (b4_mutant_survivors.rst)
-S3    072a346     twc_slice  placement        -2.4      -2.4    \-     \-        \-   11,583       2:1 outline 92.0 x 278.6 um, 46.1%,
-                                                                                                   conflict check 82.2 ps, 45,608 cells
-C1    072a346     twc_slice  clock tree       -13.5     -130    +7.5   \-        \-   12,097       propagated clocks; insertion 272 to
-                                                                                                   328 ps, conflict check 82.4 ps,
-                                                                                                   50,745 cells, 48.2%
-R1    072a346     twc_slice  global route     +0.3      0       +10.0  0         \-   12,042       103.7 um outline of P2 (superseded);
-                                                                                                   conflict check 80.0 ps; detailed
-                                                                                                   route not finished in the session
-R2    072a346     twc_slice  global route     -1.9      -3.8    +6.9   2 gcells  \-   12,147       2:1 slice; insertion 282 to 345 ps,
-                                                                                                   conflict check 80.7 ps, 51,401 cells,
-                                                                                                   48.4%; detailed route started
-R3    072a346     twc_slice  detailed route   \-        \-      \-     \-        0    \-           2:1 slice from R2; finish, GDS and
-                                                                                                   timing after routing not yet run
-K1    c7e884d     ohrid_twc  clock tree       -897.9    -381k   +6.3   \-        \-   \-           on the T2 placement; 517 to 650 ps
-                                                                                                   across the hierarchy, skew 132 ps
-G1    c7e884d     ohrid_twc  global route     \-        \-      \-     12,861    \-   \-           on K1; 30 passes at a 0.10 reserve;
-                                                                                                   north band west of 370 um 42 to 55% full
-T2    c7e884d     ohrid_twc  placement        -1,874    \-      \-     \-        \-   \-           2:1 die 636.9 x 313.7 um; pair path
-                                                                                                   of slice 0 with a 490 um wire
-T3    c7e884d     ohrid_twc  placement        -734      \-      \-     \-        \-   \-           repair after each legalization
-T4    c7e884d     ohrid_twc  placement        -200      -52406  \-     \-        \-   \-           top signal wires at M4 to M7 RC
-T5    c7e884d     ohrid_twc  placement        -19.2     -19.2   \-     \-        \-   \-           lane 0 at the north end of the east
-                                                                                                   edge; axis_tvalid the only miss
-F1    072a346     twc_slice  finish           -6.3      -16.7   -0.3   \-        0    12,053       R3 filled and extracted; insertion
-                                                                                                   259 to 323 ps, conflict check 80.2 ps
-W1    072a346     twc_slice  sign-off run     -6.3      -16.7   +0.3   \-        0    12,053       whole run on F1: fails slack,
-                                                                                                   electrical and clocks (unbuffered
-                                                                                                   scan_en, clock slew at TT); DRC, LVS,
-                                                                                                   equivalence, IR 0.48% pass
-T6    c7e884d     ohrid_twc  global place     \-        \-      \-     \-        \-   \-           45 um band, regions over its full
-                                                                                                   width, density 0.45: diverged (HPWL
-                                                                                                   2.45 m at iteration 760), stopped
-T7    c7e884d     ohrid_twc  global place     \-        \-      \-     \-        \-   \-           as T6 at density 0.60: diverged
-                                                                                                   (HPWL 2.42 m at iteration 690)
-T8    c7e884d     ohrid_twc  placement        -263.2    -17664  \-     \-        \-   \-           45 um band, fetch engine centred;
-                                                                                                   stream port enable left in the west
-T9    c7e884d     ohrid_twc  placement        -7.9      -23.6   \-     \-        \-   \-           T8 with the stream port enable moved
-                                                                                                   to its loads; 6 failing endpoints
-K2    c7e884d     ohrid_twc  clock tree       -290.6    -41571  -3.8   \-        \-   9,687 +     SLVT trunk; slice pins 262.7 to
-                                                                                                   271.4 ps; hierarchy 459 to 735 ps,
-                                                                                                   skew 276 ps; 60,739 cells
-G2    c7e884d     ohrid_twc  global route     -361.8    -24521  -161.9 0         \-   9,711 +     on K2; the config crossing's capture
-                                                                                                   branch arrives about 190 ps late
-E1    072a346     twc_slice  closure          +0.7      0       +5.4   \-        0    12,168       on R3: scan_en buffered (88 cells),
-                                                                                                   138 hold buffers, 51,627 cells; conflict
-                                                                                                   check 78.0 ps, 2 ps under its reserve
-W2    072a346     twc_slice  sign-off run     +0.7      0       +5.0   \-        0    12,168       whole run on E1 with --record: 24
-                                                                                                   checks pass; open: clocks (TT slew)
-                                                                                                   and electrical (scan enable slew)
-D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-     \-        397  \-           on G2: router violations 33,911 after
-                                                                                                   the first pass, 397 after the 13th;
-                                                                                                   still running
-====  ==========  =========  ===============  ========  ======  =====  ========  ===  ===========  ==========================================
+====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
+Run   Source      Level      Stage reached    WNS ps    TNS ps  Hold    Overflow  DRC  Area um2     Outcome
+====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
+M1    1f6da85     model      throughput       \-        \-      \-      \-        \-   \-           0.49 pairs/cycle at a row span of 32,
+                                                                                                    0.61 at 30: row envelope set to 30 rows
+B1    b163817     both       bench            \-        \-      \-      \-        \-   \-           reset_sweep, envelope, registers fail;
+                                                                                                    workload 530 over two 48-row bands
+P1    44844d2     twc_slice  placement        +14.2     0       \-      \-        \-   11,422       46.0% utilization; 7,360 supply pins of
+                                                                                                    repair cells unconnected
+S2    072a346     twc_slice  synthesis        \-        \-      \-      \-        \-   10,844       41,188 cells, SRAMs 5,618 um2 of it
+P2    072a346     twc_slice  placement        +24.6     0       \-      \-        \-   11,531       45.8% utilization, conflict check
+                                                                                                    85.1 ps, SLVT 13.5%, 44,825 cells
+T1    072a346     ohrid_twc  global place     \-        \-      \-      0.19      \-   \-           36,659 cells; die 546.3 x 283.2 um on
+                                                                                                    provisional 77 um slice views; repair
+                                                                                                    and detailed placement not completed
+B3    072a346     both       bench, mutants   \-        \-      \-      \-        \-   \-           10 of 10 runs pass; workload 619 (596
+                                                                                                    over the band); mutants pass
+B4    576042a     ohrid_twc  mutants          \-        \-      \-      \-        \-   \-           pass with 3 survivors, argued equivalent
+                                                                                                    or timing-only (b4_mutant_survivors.rst)
+S3    072a346     twc_slice  placement        -2.4      -2.4    \-      \-        \-   11,583       2:1 outline 92.0 x 278.6 um, 46.1%,
+                                                                                                    conflict check 82.2 ps, 45,608 cells
+C1    072a346     twc_slice  clock tree       -13.5     -130    +7.5    \-        \-   12,097       propagated clocks; insertion 272 to
+                                                                                                    328 ps, conflict check 82.4 ps,
+                                                                                                    50,745 cells, 48.2%
+R1    072a346     twc_slice  global route     +0.3      0       +10.0   0         \-   12,042       103.7 um outline of P2 (superseded);
+                                                                                                    conflict check 80.0 ps; detailed
+                                                                                                    route not finished in the session
+R2    072a346     twc_slice  global route     -1.9      -3.8    +6.9    2 gcells  \-   12,147       2:1 slice; insertion 282 to 345 ps,
+                                                                                                    conflict check 80.7 ps, 51,401 cells,
+                                                                                                    48.4%; detailed route started
+R3    072a346     twc_slice  detailed route   \-        \-      \-      \-        0    \-           2:1 slice from R2; finish, GDS and
+                                                                                                    timing after routing not yet run
+K1    c7e884d     ohrid_twc  clock tree       -897.9    -381k   +6.3    \-        \-   \-           on the T2 placement; 517 to 650 ps
+                                                                                                    across the hierarchy, skew 132 ps
+G1    c7e884d     ohrid_twc  global route     \-        \-      \-      12,861    \-   \-           on K1; 30 passes at a 0.10 reserve;
+                                                                                                    north band west of 370 um 42 to 55% full
+T2    c7e884d     ohrid_twc  placement        -1,874    \-      \-      \-        \-   \-           2:1 die 636.9 x 313.7 um; pair path
+                                                                                                    of slice 0 with a 490 um wire
+T3    c7e884d     ohrid_twc  placement        -734      \-      \-      \-        \-   \-           repair after each legalization
+T4    c7e884d     ohrid_twc  placement        -200      -52406  \-      \-        \-   \-           top signal wires at M4 to M7 RC
+T5    c7e884d     ohrid_twc  placement        -19.2     -19.2   \-      \-        \-   \-           lane 0 at the north end of the east
+                                                                                                    edge; axis_tvalid the only miss
+F1    072a346     twc_slice  finish           -6.3      -16.7   -0.3    \-        0    12,053       R3 filled and extracted; insertion
+                                                                                                    259 to 323 ps, conflict check 80.2 ps
+W1    072a346     twc_slice  sign-off run     -6.3      -16.7   +0.3    \-        0    12,053       whole run on F1: fails slack,
+                                                                                                    electrical and clocks (unbuffered
+                                                                                                    scan_en, clock slew at TT); DRC, LVS,
+                                                                                                    equivalence, IR 0.48% pass
+T6    c7e884d     ohrid_twc  global place     \-        \-      \-      \-        \-   \-           45 um band, regions over its full
+                                                                                                    width, density 0.45: diverged (HPWL
+                                                                                                    2.45 m at iteration 760), stopped
+T7    c7e884d     ohrid_twc  global place     \-        \-      \-      \-        \-   \-           as T6 at density 0.60: diverged
+                                                                                                    (HPWL 2.42 m at iteration 690)
+T8    c7e884d     ohrid_twc  placement        -263.2    -17664  \-      \-        \-   \-           45 um band, fetch engine centred;
+                                                                                                    stream port enable left in the west
+T9    c7e884d     ohrid_twc  placement        -7.9      -23.6   \-      \-        \-   \-           T8 with the stream port enable moved
+                                                                                                    to its loads; 6 failing endpoints
+K2    c7e884d     ohrid_twc  clock tree       -290.6    -41571  -3.8    \-        \-   9,687 +      SLVT trunk; slice pins 262.7 to
+                                                                                                    271.4 ps; hierarchy 459 to 735 ps,
+                                                                                                    skew 276 ps; 60,739 cells
+G2    c7e884d     ohrid_twc  global route     -361.8    -24521  -161.9  0         \-   9,711 +      on K2; the config crossing's capture
+                                                                                                    branch arrives about 190 ps late
+E1    072a346     twc_slice  closure          +0.7      0       +5.4    \-        0    12,168       on R3: scan_en buffered (88 cells),
+                                                                                                    138 hold buffers, 51,627 cells; conflict
+                                                                                                    check 78.0 ps, 2 ps under its reserve
+W2    072a346     twc_slice  sign-off run     +0.7      0       +5.0    \-        0    12,168       whole run on E1 with --record: 24
+                                                                                                    checks pass; open: clocks (TT slew)
+                                                                                                    and electrical (scan enable slew)
+D1    c7e884d     ohrid_twc  detailed route   \-        \-      \-      \-        397  \-           on G2: router violations 33,911 after
+                                                                                                    the first pass, 397 after the 13th;
+                                                                                                    still running
+S4    072a346     twc_slice  placement        -2.4      -2.4    \-      \-        \-   11,583       rebuilt from an empty build folder at 6
+                                                                                                    threads: S3 again, 45,608 cells, 46.1%
+C2    072a346     twc_slice  clock tree       -33.4     -880    +7.4    \-        \-   12,160       clusters of 24 within 40 um, scan enable
+                                                                                                    tree, SRAMs 30 ps early; registers 273.6
+                                                                                                    to 324.6 ps, SRAMs 251.8 to 329.9 ps
+R4    072a346     twc_slice  global route     -4.1      -11.4   +5.0    2 gcells  \-   12,198       on C2; conflict check 80.7 ps, 51,850
+                                                                                                    cells; same two gcells as R2
+T10   c7e884d     ohrid_twc  placement        +6.5      0       \-      \-        \-   \-           cells legalized one site apart
+K3    c7e884d     ohrid_twc  clock tree       -187.7    -9843   -4.5    \-        \-   9,693 +      capture gate in 5 copies, balanced again
+                                                                                                    after legalizing: 488.6 to 598.4 ps,
+                                                                                                    skew 109.8 ps
+G3    c7e884d     ohrid_twc  global route     -227.7    -5359   -34.0   0         \-   9,725 +      frame_done to frame_count across the die;
+                                                                                                    hold at axis_tready
+T11   40b8d76     ohrid_twc  placement        -45.9     -911    \-      \-        \-   \-           frame_done registered; 75 endpoints,
+                                                                                                    mesh setup to fetch engine
+K4    40b8d76     ohrid_twc  clock tree       -381.4    -43691  -44.3   \-        \-   9,754 +      the collector's reset stage 300 um from
+                                                                                                    its loads
+T12   40b8d76     ohrid_twc  placement        -39.1     -77.4   \-      \-        \-   \-           reset leaf stages and the stream port
+                                                                                                    enable's scan multiplexer moved to loads
+K5    40b8d76     ohrid_twc  clock tree       -179.8    -7447   -6.1    \-        \-   9,732 +      500.0 to 597.6 ps across the hierarchy,
+                                                                                                    skew 97.6 ps; capture gate enables late
+G4    40b8d76     ohrid_twc  global route     -238.0    -2306   -31.4   0         \-   9,763 +      on K5; scan hop of the moved stream port
+                                                                                                    enable, capture gate enables
+G5    40b8d76     ohrid_twc  global route     -28.6     -502    -0.4    0         \-   9,763 +      on K5, critical nets on the upper layers
+                                                                                                    and resistance-aware; input ports left
+====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
 cells, to which the six slices add. From C1 on, slack is read with
