@@ -188,20 +188,28 @@ global_route -end_incremental -congestion_report_file $congestion_report
 puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The named nets lose their wires too, and the
-# router runs again.
+# that the ECO did not touch. The pin is named only in the router's log, which
+# is kept for that; the named nets lose their wires too, and the router runs
+# again. The error itself carries only its code (run R5's closure).
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt
 set drc_report $top_dir/7_3_closure_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
+  set route_log $top_dir/7_3_closure_route_$attempt.log
   set failed [catch {
-    detailed_route \
-      -output_drc $drc_report \
-      -drc_report_iter_step 5 \
-      -verbose 1
+    tee -file $route_log {
+      detailed_route \
+        -output_drc $drc_report \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    }
   } message]
   if {!$failed} break
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
   set access_nets {}
-  foreach word [regexp -all -inline {[^\s(),:]+} $message] {
+  foreach {line word} $pins {
+    set word [string map {\\ {}} $word]
     set net [$block findNet $word]
     if {$net eq "NULL"} {
       set iterm [$block findITerm $word]
