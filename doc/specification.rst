@@ -999,7 +999,10 @@ against the slice's own insertion from its Liberty view, and by balancing the
 top's registers to the same arrival. The mean register clock arrival, about 550
 ps at SS (an estimate), is the reference of the port delays (section 20.3).
 SRAM clock pins are balanced with the registers around them rather than as a
-macro group. clk_apb has its own small tree in the west column.
+macro group, about 30 ps ahead of the registers' mean, which meets most of the
+macro's 50 ps hold without buffers. A clock gate of the top whose registers
+span more than 150 um gets a copy for each tap point near them, so that no
+gated branch spans the die. clk_apb has its own small tree in the west column.
 
 
 20 Timing budgets
