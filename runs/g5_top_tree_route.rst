@@ -82,3 +82,19 @@ the stream port enable's hop stays long; it is not among the ten worst paths
 of G5's report, which is all that was read. Flat timing and the hierarchy's insertion check on extracted
 parasitics wait for the routed top. The clock figures are on placement
 estimates.
+
+Run D3 routed G5 in detail at eight threads, about ten minutes a pass. The
+router's faults went 33,287, 7,710, 6,564, 1,861, 1,260, 1,008, 888, 813, 815,
+717, 584, 426, 378, 282 and 286 over fifteen passes. The report of the tenth
+pass placed 482 of its 584 faults in one box of 25 x 30 um at about
+(210, 305) um, inside the mesh setup region near the die's north edge:
+
+::
+
+   209 Lef58EolKeepOut   188 Short   101 Metal Spacing
+    45 Lef58SpacingEndOfLine   35 Lef58CutSpacingTable
+   by layer: M2 236, M3 89, M4 162, M5 33, M6 26, vias 38
+
+The run was stopped there without a database. Placement packed that corner
+with timing-driven placement alone; the next placement is routability-driven
+as well.

@@ -110,9 +110,10 @@ G5    40b8d76     ohrid_twc  global route     -28.6     -502    -0.4    0       
 R5    072a346     twc_slice  detailed route   +1.8      0       -3.3    \-        0    12,198       on R4, 76 minutes at six threads;
                                                                                                     18,040 faults after the first pass, 0
                                                                                                     after the sixth; conflict check 95.9 ps
-D3    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-        378  \-           on G5 at eight threads: 33,287 after
-                                                                                                    the first pass, 378 after the 14th,
-                                                                                                    most near (210, 305) um; running
+D3    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-        286  \-           on G5 at eight threads: 33,287 after
+                                                                                                    the first pass, 282 after the 14th and
+                                                                                                    286 after the 15th, most near (210,
+                                                                                                    305) um; stopped, no database written
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -25,9 +25,9 @@ branches in the bands and balances after legalizing: across the hierarchy
 500.0 to 597.6 ps at SS with a skew of 97.6 ps on placement estimates (run
 K5), against 459 to 735 ps and 276 ps before (K2). With timing-driven layer
 assignment its global route reads -28.6 ps of setup at SS and -0.4 ps of hold
-at FF, without overflow (run G5); its detailed route (D3) was at 378 router
-violations, in one corner of the mesh setup region, when these figures were
-taken. The slice's figures come from the RTL of commit `072a346`; the top's
+at FF, without overflow (run G5); its detailed route (D3) stalled at about 280 router
+violations, nearly all in one corner of the mesh setup region, and was stopped
+after 15 passes without a database. The slice's figures come from the RTL of commit `072a346`; the top's
 from T11 on come from commit `40b8d76`, which registers the frame-done pulse
 once (specification, section 21.1). The flow scripts are those of the commits
 that the records in `runs/` name. Each figure names its run. CI (`make ci`)
@@ -100,9 +100,10 @@ Open, each with its figure in `signoff/pending`:
 - the slice's clock feed of SRAM 5, taken from a leaf 250 um away: 361 ps of
   slew at its first buffer and the SRAM clocked 30 ps after the latest
   register (run R5);
-- the top's detailed route (D3), closure stage, finish, GDS and whole sign-off
-  run. D3's faults sit in one corner of the mesh setup region, which placement
-  packed densely;
+- the top's detailed route, closure stage, finish, GDS and whole sign-off
+  run. D3 stalled at about 280 faults in one corner of the mesh setup region,
+  which placement packed densely; placement is now routability-driven as
+  well;
 - the top's input ports (axis_tready, axi_rvalid, axi_arready) at -20 to
   -29 ps at global route, and three mesh-setup paths at -39 ps at placement;
 - clock insertion across the hierarchy, 597.6 ps against 595 ps on placement
