@@ -4,7 +4,7 @@
    ----------------------------------------------------------------------------
 
 ===============================================================
-Runs S4 to E2: the Slice Rebuilt for its Clocks and Scan Enable
+Runs S4 to E3: the Slice Rebuilt for its Clocks and Scan Enable
 ===============================================================
 
 The second whole sign-off run of the slice (W2) left two checks open: the
@@ -60,7 +60,13 @@ stopped in the router's second pass:
 
 The Tcl error carried only the code, so the retry that destroys the named
 net's wire found nothing to do. The router now runs under tee and the retry
-reads the pin from its log; the stage was run again.
+reads the pin from its log. The second attempt destroyed that net's wire
+(net10785) and routed again, and stopped in the same pass on another flop
+pin, u_pair_buffer.g_entry[1].entry_q[2]$_DFF_P_/D, whose net the ECO had
+changed, so no wire was left to take away. Both pins belong to untouched
+flops with new hold buffers legalized against them. The closure stage now
+legalizes its new cells with a site clear on each side (run E3, still running
+when this was written).
 
 Found on R5's extraction and not yet repaired: the clock feed of SRAM 5
 (g_bank[5]) was taken from a leaf 250 um away, and its first buffer's input

@@ -114,6 +114,9 @@ D3    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-      
                                                                                                     the first pass, 282 after the 14th and
                                                                                                     286 after the 15th, most near (210,
                                                                                                     305) um; stopped, no database written
+E2    072a346     twc_slice  closure          -19.9     -89.4   -29.0   0         \-   \-           on R5, figures of the input: 341 cells
+                                                                                                    inserted; the router stopped twice on
+                                                                                                    a flop pin without access (DRT-1231)
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -156,7 +156,12 @@ dict for {name state} [dict get $before cells] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# New cells keep a site clear on each side. Hold buffers set against
+# untouched flops took the pin access of their SI and D pins, and the router
+# stopped on them in its second pass (DRT-1231, run E2).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
