@@ -95,6 +95,6 @@ pass placed 482 of its 584 faults in one box of 25 x 30 um at about
     45 Lef58SpacingEndOfLine   35 Lef58CutSpacingTable
    by layer: M2 236, M3 89, M4 162, M5 33, M6 26, vias 38
 
-The run was stopped there without a database. Placement packed that corner
-with timing-driven placement alone; the next placement is routability-driven
-as well.
+The run was stopped there without a database. Timing-driven placement alone
+had packed that corner, so the next placement is to be routability-driven as
+well.

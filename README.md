@@ -102,8 +102,8 @@ Open, each with its figure in `signoff/pending`:
   register (run R5);
 - the top's detailed route, closure stage, finish, GDS and whole sign-off
   run. D3 stalled at about 280 faults in one corner of the mesh setup region,
-  which placement packed densely; placement is now routability-driven as
-  well;
+  which timing-driven placement packed densely. A routability-driven
+  placement was being judged when these figures were taken;
 - the top's input ports (axis_tready, axi_rvalid, axi_arready) at -20 to
   -29 ps at global route, and three mesh-setup paths at -39 ps at placement;
 - clock insertion across the hierarchy, 597.6 ps against 595 ps on placement
