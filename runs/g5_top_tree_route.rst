@@ -98,3 +98,36 @@ pass placed 482 of its 584 faults in one box of 25 x 30 um at about
 The run was stopped there without a database. Timing-driven placement alone
 had packed that corner, so the next placement is to be routability-driven as
 well.
+
+Runs T14 to G7 placed the same netlist again with the flow changes that G4
+and D3 called for:
+
+- Global placement is routability-driven as well as timing-driven.
+- The stream port enable, the reset leaf stages and the frame-done register
+  are moved before the chains are stitched, so that no long scan hop is left
+  behind. The frame-done register and the gate in front of its D input go
+  halfway from the collector's frame-done register to its loads; the first
+  version looked only one cell back and left it in the west (T14).
+- A spread clock gate gets a copy for each cluster of at most 16 registers
+  near one tap point, and the copies drive their registers without a tree,
+  so that they are clocked only a gate delay ahead of them.
+
+=========================  ==============  ==============  ==============
+Run                        T12, K5, G5     T14, K6, G6     T15, K7, G7
+=========================  ==============  ==============  ==============
+placement, ideal clocks    -39.1 ps        -35.4 ps        -35.4 ps
+tree, setup at SS          -179.8 ps       -150.1 ps       -126.6 ps
+hierarchy at SS, skew      500.0 to 597.6  499.3 to 596.9  499.3 to 596.9
+                           97.6 ps         97.6 ps         97.6 ps
+global route, setup SS     -28.6 ps        -26.2 ps        -19.7 ps
+global route, hold FF      -0.4 ps         -2.1 ps         -2.0 ps
+overflow                   0               0               0
+=========================  ==============  ==============  ==============
+
+G7's worst paths are the fetch engine's tag clock gates (-19.7 ps from
+tag_count), input ports (axi_rvalid, axis_tready) and one configuration bit
+into the mesh setup. The congestion map of G6 looks much like G5's, so whether
+the routability-driven placement clears D3's corner is known only from a
+detailed route, which has not been run on T14 or T15. These runs used a build
+folder of their own (TOP_DIR=build/ohrid_twc_next) and the scripts of the
+commit that follows this record.

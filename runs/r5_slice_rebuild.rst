@@ -64,9 +64,14 @@ reads the pin from its log. The second attempt destroyed that net's wire
 (net10785) and routed again, and stopped in the same pass on another flop
 pin, u_pair_buffer.g_entry[1].entry_q[2]$_DFF_P_/D, whose net the ECO had
 changed, so no wire was left to take away. Both pins belong to untouched
-flops with new hold buffers legalized against them. The closure stage now
-legalizes its new cells with a site clear on each side (run E3, still running
-when this was written).
+flops with new hold buffers legalized against them. The closure stage then
+legalized its new cells with a site clear on each side (run E3). That did not
+help: the router stopped in its second pass again, on u_reset.reset_n SI in
+the first attempt and on the pair buffer's D pin and
+u_strip_control.row_next_block[6] SE in the second. The stage now falls back
+to removing every signal wire and routing the whole slice again on the global
+route's guides when a named pin's net has no wire left. That fallback has not
+run yet, and the slice's third whole sign-off run waits for it.
 
 Found on R5's extraction and not yet repaired: the clock feed of SRAM 5
 (g_bank[5]) was taken from a leaf 250 um away, and its first buffer's input

@@ -117,6 +117,21 @@ D3    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-      
 E2    072a346     twc_slice  closure          -19.9     -89.4   -29.0   0         \-   \-           on R5, figures of the input: 341 cells
                                                                                                     inserted; the router stopped twice on
                                                                                                     a flop pin without access (DRT-1231)
+T14   40b8d76     ohrid_twc  placement        -35.4     -73.1   \-      \-        \-   \-           routability-driven, cells moved before
+                                                                                                    the chains are stitched; 4 endpoints
+K6    40b8d76     ohrid_twc  clock tree       -150.1    -4660   -11.2   \-        \-   9,689 +      capture gate as leaf copies: 499.3 to
+                                                                                                    596.9 ps, skew 97.6 ps
+G6    40b8d76     ohrid_twc  global route     -26.2     -389    -2.1    0         \-   9,723 +      on K6 with the layer assignment of G5;
+                                                                                                    detailed route not run
+E3    072a346     twc_slice  closure          -19.9     -89.4   -29.0   0         \-   \-           as E2 with new cells a site apart: the
+                                                                                                    router stopped in its second pass on
+                                                                                                    three flop pins in two attempts
+T15   40b8d76     ohrid_twc  placement        -35.4     -67.2   \-      \-        \-   \-           T14 with the frame-done register placed
+                                                                                                    halfway from the collector; 3 endpoints
+K7    40b8d76     ohrid_twc  clock tree       -126.6    -4985   +4.8    \-        \-   9,692 +      499.3 to 596.9 ps across the hierarchy,
+                                                                                                    skew 97.6 ps
+G7    40b8d76     ohrid_twc  global route     -19.7     -370    -2.0    0         \-   9,726 +      on K7: fetch engine tag gates, input
+                                                                                                    ports; detailed route not run
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

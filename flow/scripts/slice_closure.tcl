@@ -265,12 +265,25 @@ for {set attempt 1} {1} {incr attempt} {
       lappend access_nets $net
     }
   }
-  if {$attempt == 3 || ![string match *1231* $message] || ![llength $access_nets]} {
+  if {$attempt == 3 || ![string match *1231* $message]} {
     error $message
   }
   foreach net $access_nets {
     puts "Pin access failed on [$net getName], which is routed again"
     odb::dbWire_destroy [$net getWire]
+  }
+
+  # A pin whose net the ECO rerouted has no wire left to take away (run E2).
+  # Every signal wire then goes, and the router routes the whole block again
+  # on the global route's guides.
+  if {![llength $access_nets]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "Pin access failed on a rerouted net: $destroyed nets are routed again"
   }
 }
 check_antennas -report_file $slice_dir/7_3_closure_antenna.rpt

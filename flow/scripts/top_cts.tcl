@@ -250,10 +250,14 @@ proc tap_registers {clock net points inputs} {
 # The configuration crossing's capture gate clocks registers that stand beside
 # their loads all over the die. Its one branch then spanned the die, and after
 # legalization a leaf drove 215 um of wire with 649 ps of slew (run K2). Such a
-# gate gets a copy for each tap point near its registers, placed among them,
-# so that every branch stays local. The copies share the gate's enable and
-# test inputs.
+# gate gets a copy for each cluster of at most 16 registers near one tap
+# point, placed among them. The copies share the gate's enable and test
+# inputs, and each drives its registers without a tree, so that it is clocked
+# only a gate delay ahead of them: with a tree below each copy, the enable
+# from the far side of the die missed by 180 ps (run K5).
 set gate_span_limit [um 150]
+set gate_cluster    16
+set leaf_gate_nets  {}
 proc split_gate {gate points} {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} { return 0 }
@@ -265,15 +269,27 @@ proc split_gate {gate points} {
     lassign [centre [[$iterm getInst] getBBox]] x y
     lappend xs $x
     lappend ys $y
-    dict lappend groups [nearest_point $points $x $y] $iterm
+    dict lappend groups [nearest_point $points $x $y] [list $iterm $y]
   }
   if {![llength $xs]} { return 0 }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$span <= $::gate_span_limit || [dict size $groups] < 2} { return 0 }
 
+  # Clusters of a tap point's registers, by strips along y
+  set clusters {}
+  dict for {index members} $groups {
+    set members [lsort -integer -index 1 $members]
+    set count   [expr {([llength $members] + $::gate_cluster - 1) / $::gate_cluster}]
+    set size    [expr {([llength $members] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set iterms [lmap member [lrange $members $first [expr {$first + $size - 1}]] { lindex $member 0 }]
+      lappend clusters ${index}_[expr {$first / $size}] $iterms
+    }
+  }
+
   set copies 0
-  dict for {index iterms} $groups {
+  dict for {index iterms} $clusters {
     if {$copies == 0} {
       set copy $gate
       set net  $output
@@ -301,6 +317,7 @@ proc split_gate {gate points} {
     }
     $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
     $copy setPlacementStatus PLACED
+    lappend ::leaf_gate_nets [$net getName]
     incr copies
   }
   puts [format "  %-48s %4.0f um of span, %d copies" [$gate getName] [expr {$span / double($::dbu)}] $copies]
@@ -351,7 +368,9 @@ foreach buffer $register_taps {
 }
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
-  if {$net ne "NULL"} { lappend tree_nets [$net getName] }
+  if {$net ne "NULL" && [lsearch -exact $leaf_gate_nets [$net getName]] < 0} {
+    lappend tree_nets [$net getName]
+  }
 }
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \

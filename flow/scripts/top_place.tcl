@@ -39,57 +39,23 @@ if {$place_step eq "global"} {
 # The scan enable's net has 12,500 loads, and the placer's trial buffering of
 # it took ten minutes at each timing-driven step. It is left out of that
 # buffering and buffered after placement.
+
+# Placement is routability-driven as well: the detailed route of run D3
+# stalled at about 280 faults, nearly all in one corner of the mesh setup
+# region near (210, 305) um, which timing-driven placement alone had packed.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 \
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density 0.60 \
   -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets scan_en]
 puts "global placement done after [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
-# Scan chains
+# Cells moved before the chains are stitched
 # ------------------------------------------------------------------------------
 
-# Four clk_core chains on the ports after the slices', then the clk_apb chain
-source $::env(SCAN_INSERT)
-set chain_count [llength [get_ports scan_in*]]
-set first_top   [expr {$chain_count - 5}]
-set scan_chains {}
-for {set chain $first_top} {$chain < $chain_count - 1} {incr chain} {
-  lappend scan_chains [list clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"]
-}
-lappend scan_chains [list clk_apb "scan_in\[[expr {$chain_count - 1}]\]" "scan_out\[[expr {$chain_count - 1}]\]"]
-set scan_chain_file   $top_dir/scan_chains.txt
-set scan_sync_pattern *stage_first*
-scan_stitch
-
-# ------------------------------------------------------------------------------
-# Ports
-# ------------------------------------------------------------------------------
-
-# Every switching port gets a buffer, the chain ends included. buffer_ports
-# passes over an input under case analysis, so scan_en is released for it.
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_en]
-
-write_db $top_dir/5_1_global_place.odb
-exit
-}
-
-# ------------------------------------------------------------------------------
-# Repair and legalization
-# ------------------------------------------------------------------------------
-
-# The regions have placed the units in their bands. The legalizer fails on
-# some of their members (DPL-0017) and keeps every cell without a group out of
-# them, so they are released before repair: legalization then moves cells by a
-# few micrometres only.
-proc release_regions {} {
-  foreach region [$::block getRegions] {
-    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
-    odb::dbRegion_destroy $region
-  }
-}
+# Scan paths are timed in functional mode too, so a cell that moves far after
+# stitching leaves a long hop behind (-238 ps from the stream port enable to
+# its chain neighbour in the west, run G4). The moves below are made first.
 
 # The stream port's enable register serves only the output collector's lane
 # FIFOs and axis_tvalid in the east band, but global placement left it near
@@ -149,6 +115,102 @@ foreach inst [$block getInsts] {
     move_to_loads [$inst getName]
   }
 }
+
+# The frame-done register stands between the output collector in the east
+# band and the frame control in the west, and is placed halfway between the
+# collector's frame-done register and its own loads, with the gate that
+# folds the reset into its D input. Global placement left it beside the frame
+# control, and the collector's half of the path missed by 114 ps (run G4).
+proc move_midway {inst_name source_name} {
+  set inst   [$::block findInst $inst_name]
+  set source [$::block findInst $source_name]
+  if {$inst eq "NULL" || $source eq "NULL"} { error "no instance $inst_name or $source_name" }
+  lassign [$source getLocation] source_x source_y
+  set movers [list $inst]
+  set input_gate [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$input_gate ne "NULL" && [llength [[$input_gate getNet] getITerms]] == 2} {
+    lappend movers [$input_gate getInst]
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set load_cell [$load getInst]
+          if {$load_cell eq $cell || ![$load isInputSignal]} continue
+          if {[regexp {^(INV|BUF)x} [[$load_cell getMaster] getName]]} {
+            lappend next $load_cell
+            continue
+          }
+          lassign [$load_cell getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    set front $next
+  }
+  if {!$count} { error "$inst_name drives no load" }
+  set x [expr {($source_x + $sum_x / $count) / 2}]
+  set y [expr {($source_y + $sum_y / $count) / 2}]
+  foreach cell $movers { $cell setLocation $x $y }
+  puts [format "move_midway: %s and %d more to (%.1f, %.1f) um" $inst_name \
+    [expr {[llength $movers] - 1}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+move_midway {frame_done$_SDFF_PN0_} {u_output_collector/frame_done$_SDFF_PN0_}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Four clk_core chains on the ports after the slices', then the clk_apb chain
+source $::env(SCAN_INSERT)
+set chain_count [llength [get_ports scan_in*]]
+set first_top   [expr {$chain_count - 5}]
+set scan_chains {}
+for {set chain $first_top} {$chain < $chain_count - 1} {incr chain} {
+  lappend scan_chains [list clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+lappend scan_chains [list clk_apb "scan_in\[[expr {$chain_count - 1}]\]" "scan_out\[[expr {$chain_count - 1}]\]"]
+set scan_chain_file   $top_dir/scan_chains.txt
+set scan_sync_pattern *stage_first*
+scan_stitch
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every switching port gets a buffer, the chain ends included. buffer_ports
+# passes over an input under case analysis, so scan_en is released for it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
+write_db $top_dir/5_1_global_place.odb
+exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+# The regions have placed the units in their bands. The legalizer fails on
+# some of their members (DPL-0017) and keeps every cell without a group out of
+# them, so they are released before repair: legalization then moves cells by a
+# few micrometres only.
+proc release_regions {} {
+  foreach region [$::block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+  }
+}
+
 
 # Repair puts buffers on the straight line between their pins, over a slice or
 # a channel too, where no row is. Each such cell moves to the nearest band

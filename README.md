@@ -19,15 +19,18 @@ clocks (slew at TT on one crossbar leaf) and electrical (the scan enable's
 slew) open. The rebuilt slice builds its scan enable tree and smaller clock
 clusters in the clock-tree stage (run C2) and routed clean in 76 minutes
 (run R5, +1.8 ps setup at SS and -3.3 ps hold at FF on its own extraction,
-conflict check 95.9 ps). Its closure stage, finish and third whole run were
-still running when these figures were taken. The top's tree now keeps its
+conflict check 95.9 ps). Its closure stage stopped three times in the router
+on flop pins without an access point (runs E2 and E3), so its finish and third
+whole run have not been made. The top's tree now keeps its
 branches in the bands and balances after legalizing: across the hierarchy
 500.0 to 597.6 ps at SS with a skew of 97.6 ps on placement estimates (run
 K5), against 459 to 735 ps and 276 ps before (K2). With timing-driven layer
 assignment its global route reads -28.6 ps of setup at SS and -0.4 ps of hold
 at FF, without overflow (run G5); its detailed route (D3) stalled at about 280 router
 violations, nearly all in one corner of the mesh setup region, and was stopped
-after 15 passes without a database. The slice's figures come from the RTL of commit `072a346`; the top's
+after 15 passes without a database. A routability-driven placement with the
+scan chains stitched after the moves reads -19.7 ps and -2.0 ps at global
+route (run G7) and has not been routed in detail. The slice's figures come from the RTL of commit `072a346`; the top's
 from T11 on come from commit `40b8d76`, which registers the frame-done pulse
 once (specification, section 21.1). The flow scripts are those of the commits
 that the records in `runs/` name. Each figure names its run. CI (`make ci`)
@@ -46,8 +49,8 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1); +0.7 ps after closure (E1); rebuilt: +1.8 ps routed | W1, E1, R5 |
 | Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF (W1); +27.1 and +5.4 ps after closure (E1); rebuilt: +24.0 and -3.3 ps routed | W1, E1, R5 |
 | Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable (W1); +2.74 ns after closure | W1, W2 |
-| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -39.1 ps, 3 endpoints | T12 |
-| Setup and hold after the top's tree and global route | 0 ps | setup -28.6 ps at SS, hold -0.4 ps at FF | G5 |
+| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -35.4 ps, 3 endpoints | T15 |
+| Setup and hold after the top's tree and global route | 0 ps | setup -19.7 ps at SS, hold -2.0 ps at FF | G7 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed; 78.0 ps after closure, 2 ps short (E1); rebuilt: 95.9 ps routed | F1, E1, R5 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
@@ -55,7 +58,7 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Channels between slices | 12 um | 9.9 um in the top floorplan | T9 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 500.0 to 597.6 ps, skew 97.6 ps, at SS on placement estimates; one SRAM of the routed slice 30 ps later than its latest register | K5, R5 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 499.3 to 596.9 ps, skew 97.6 ps, at SS on placement estimates; one SRAM of the routed slice 30 ps later than its latest register | K7, R5 |
 | Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | slice 0.48% (3.39 mV); top not run | W1, W2 |
 | Power of the slice, workload activity at 888 ps | | 68.2 mW, of it 49.8 mW in the SRAMs | W1 |
 | DRC, LVS and equivalence (slice) | clean | 0 DRC, LVS and equivalence pass | W1, W2 |
@@ -94,16 +97,16 @@ the clock-tree stage up to detailed route and closed on the routed slice's.
 
 Open, each with its figure in `signoff/pending`:
 
-- the slice's third whole run, on the rebuild with the scan enable tree and
-  the smaller clock clusters (runs C2 to R5); W2's clocks and electrical rows
-  stand until it passes;
+- the slice's closure stage on the rebuild (runs E2 and E3 stopped on
+  DRT-1231; the fallback that routes the whole slice again has not run), and
+  its third whole run; W2's clocks and electrical rows stand until it passes;
 - the slice's clock feed of SRAM 5, taken from a leaf 250 um away: 361 ps of
   slew at its first buffer and the SRAM clocked 30 ps after the latest
   register (run R5);
 - the top's detailed route, closure stage, finish, GDS and whole sign-off
   run. D3 stalled at about 280 faults in one corner of the mesh setup region,
-  which timing-driven placement packed densely. A routability-driven
-  placement was being judged when these figures were taken;
+  which timing-driven placement packed densely. The routability-driven
+  placement (runs T15 to G7) has not been routed in detail;
 - the top's input ports (axis_tready, axi_rvalid, axi_arready) at -20 to
   -29 ps at global route, and three mesh-setup paths at -39 ps at placement;
 - clock insertion across the hierarchy, 597.6 ps against 595 ps on placement
