@@ -77,5 +77,8 @@ Found on R5's extraction and not yet repaired: the clock feed of SRAM 5
 (g_bank[5]) was taken from a leaf 250 um away, and its first buffer's input
 sees 361 ps of slew, over the 320 ps limit. That SRAM is clocked at 359.5 ps,
 some 30 ps after the latest register, which makes it the latest sink of the
-slice. The feed's choice in the clock-tree stage needs a bound on its
-distance.
+slice. A bound of 120 um on the feed's distance was tried on
+C2's placement (clock-tree stage only, eight threads, not kept): within that
+reach banks 5 and 7 find only register leaves at 324.3 and 328.0 ps, which
+would clock them some 60 ps after the registers. The next try keeps the early
+feed and puts a third buffer halfway along the long wire.
