@@ -117,6 +117,8 @@ D3    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-      
 E2    072a346     twc_slice  closure          -19.9     -89.4   -29.0   0         \-   \-           on R5, figures of the input: 341 cells
                                                                                                     inserted; the router stopped twice on
                                                                                                     a flop pin without access (DRT-1231)
+T13   40b8d76     ohrid_twc  placement        -35.4     -73.1   \-      \-        \-   \-           first routability-driven placement;
+                                                                                                    stopped in its tree, replaced by T14
 T14   40b8d76     ohrid_twc  placement        -35.4     -73.1   \-      \-        \-   \-           routability-driven, cells moved before
                                                                                                     the chains are stitched; 4 endpoints
 K6    40b8d76     ohrid_twc  clock tree       -150.1    -4660   -11.2   \-        \-   9,689 +      capture gate as leaf copies: 499.3 to
@@ -132,6 +134,9 @@ K7    40b8d76     ohrid_twc  clock tree       -126.6    -4985   +4.8    \-      
                                                                                                     skew 97.6 ps
 G7    40b8d76     ohrid_twc  global route     -19.7     -370    -2.0    0         \-   9,726 +      on K7: fetch engine tag gates, input
                                                                                                     ports; detailed route not run
+C3    072a346     twc_slice  clock tree       \-        \-      \-      \-        \-   \-           trial on S4: SRAM feeds within 120 um;
+                                                                                                    banks 5 and 7 fed at 324 to 328 ps, about
+                                                                                                    60 ps late; stopped, not kept
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -32,8 +32,9 @@ after 15 passes without a database. A routability-driven placement with the
 scan chains stitched after the moves reads -19.7 ps and -2.0 ps at global
 route (run G7) and has not been routed in detail. The slice's figures come from the RTL of commit `072a346`; the top's
 from T11 on come from commit `40b8d76`, which registers the frame-done pulse
-once (specification, section 21.1). The flow scripts are those of the commits
-that the records in `runs/` name. Each figure names its run. CI (`make ci`)
+once (specification, section 21.1). The figures of this pass were taken with the flow scripts of commits
+`59df584` to `4da4b3b`; each record in `runs/` names the commit of its run,
+and the README's figures were last updated at commit `3fd92fe`. Each figure names its run. CI (`make ci`)
 passed 10 of 10 steps in a fresh clone of `a023732`; it has not been run on
 this pass's commits.
 
