@@ -51,7 +51,7 @@ define slice_stage
 endef
 
 .PHONY: ci slice-interface slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
-	slice-cts slice-groute slice-route slice-closure slice-finish slice-clean slice-early-views
+	slice-cts slice-groute slice-route slice-closure slice-eco slice-finish slice-clean slice-early-views
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -106,11 +106,16 @@ $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_1_global_route.odb
 # Closure on the routed slice: scan enable buffered by area, the last setup
 # and hold misses repaired, and the touched nets routed again.
 slice-closure: $(SLICE_DIR)/7_3_closure.odb
+slice-eco:     $(SLICE_DIR)/7_4_eco.odb
 
 $(SLICE_DIR)/7_3_closure.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_closure.tcl
 	$(call slice_stage,7_3_closure,slice_closure.tcl)
 
-$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_finish.tcl
+# Threshold swaps for the last few setup and hold misses, with no new wiring
+$(SLICE_DIR)/7_4_eco.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_eco.tcl
+	$(call slice_stage,7_4_eco,slice_eco.tcl)
+
+$(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_4_eco.odb $(SLICE_SCRIPTS)/slice_finish.tcl
 	$(call slice_stage,8_finish,slice_finish.tcl)
 
 # GDS
@@ -122,12 +127,19 @@ SLICE_LEF_IN   := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(SLICE_PLATFORM)/lef/fakeram_256x64.lef
 
+# The DEF is streamed from a folder of its own: KLayout also reads the LEF
+# files beside a DEF, and the slice's views there (twc_slice.lef and the
+# interface view) define the macro twc_slice twice.
+SLICE_GDS_DIR  := $(SLICE_DIR)/gds
+
 $(SLICE_DIR)/8_finish.gds: $(SLICE_DIR)/8_finish.odb
+	mkdir -p $(SLICE_GDS_DIR)
+	cp $(SLICE_DIR)/8_finish.def $(SLICE_GDS_DIR)/8_finish.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
-		--output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_LEF_IN) --reference-dir $(SLICE_DIR)
+		--output $(SLICE_GDS_DIR)/klayout.lyt --lef-files $(SLICE_LEF_IN) --reference-dir $(SLICE_GDS_DIR)
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=twc_slice \
-		-rd in_def=$(SLICE_DIR)/8_finish.def -rd in_files="$(SLICE_GDS_IN)" \
-		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/klayout.lyt \
+		-rd in_def=$(SLICE_GDS_DIR)/8_finish.def -rd in_files="$(SLICE_GDS_IN)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_GDS_DIR)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/8_finish_gds.log 2>&1 \
 		|| (tail -20 $(SLICE_DIR)/8_finish_gds.log; exit 1)
 	@tail -3 $(SLICE_DIR)/8_finish_gds.log

@@ -127,8 +127,12 @@ $(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_closure.tc
     $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,7_3_closure,,top_closure.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/7_3_closure.odb $(TOP_SCRIPTS)/top_finish.tcl
-	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen,top_finish.tcl,$(TOP_ENV))
+# The finish reads the closure stage's database, or the detailed route's when
+# TOP_FINISH_FROM = 7_route.
+TOP_FINISH_FROM ?= 7_3_closure
+
+$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl
+	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen TOP_FINISH_INPUT=$(TOP_FINISH_FROM).odb,top_finish.tcl,$(TOP_ENV))
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, so it is

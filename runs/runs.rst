@@ -137,6 +137,20 @@ G7    40b8d76     ohrid_twc  global route     -19.7     -370    -2.0    0       
 C3    072a346     twc_slice  clock tree       \-        \-      \-      \-        \-   \-           trial on S4: SRAM feeds within 120 um;
                                                                                                     banks 5 and 7 fed at 324 to 328 ps, about
                                                                                                     60 ps late; stopped, not kept
+E4    072a346     twc_slice  closure          -4.0      -16.6   -5.3    0         0    12,209       on R5: feed repeaters for SRAMs 4 to 6,
+                                                                                                    116 cells inserted, 112 resized; whole
+                                                                                                    slice routed again, 0 faults after the
+                                                                                                    sixth pass, 73 minutes
+W3    072a346     twc_slice  sign-off run     -4.0      -16.3   -5.3    \-        0    12,209       whole run on E4: 24 pass; slack fails,
+                                                                                                    clocks and electrical fail only on
+                                                                                                    their stale pending rows
+X1    072a346     twc_slice  threshold swaps  +5.1      0       +4.1    \-        \-   12,209       on E4: 22 cells faster, 3 flops slower,
+                                                                                                    no wire changed (first version lost
+                                                                                                    94 nets' wiring, see W4)
+W4    072a346     twc_slice  sign-off run     +4.8      0       -8.5    \-        \-   12,209       whole run on X1's first version: 94
+                                                                                                    open nets, stale GDS; not kept
+W5    072a346     twc_slice  sign-off run     +5.1      0       +4.1    \-        0    12,209       whole run on X1 with --record:
+                                                                                                    SIGNOFF PASS, 27 checks pass
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
@@ -186,3 +200,9 @@ K1 and G1 ran the clock-tree and route stages of commit 16561e1 (G1 with a
 layer reserve of 0.10 instead of 0.25) on the placement of T2, before T5
 existed; runs/k1_top_clock_route.rst records them. R3 finished after the
 commits that the README's figures come from and is not in the README.
+
+E4 to W5 are recorded in runs/e4_slice_closure.rst. E4 added repeaters to the
+SRAM clock feeds longer than 120 um and routed the whole slice again after
+its ECO; X1 is the new stage of threshold swaps, which changes no wire. W4
+judged the first version of X1, which had lost the wiring of 94 nets, and is
+not kept. W5 signs the slice off.

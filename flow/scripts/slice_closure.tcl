@@ -79,6 +79,62 @@ global_route -start_incremental
 set before [design_state $block]
 
 # ------------------------------------------------------------------------------
+# SRAM clock feeds
+# ------------------------------------------------------------------------------
+
+# The clock-tree stage feeds each SRAM from the free-running net whose arrival
+# best meets its aim, with a buffer beside that net's driver and one beside
+# the clock pin. Its wire model of 0.15 ps a um held to about 100 um; on run
+# R5's extraction the 248 um feed of SRAM 5 had 361 ps of slew at the pin-side
+# buffer and clocked the SRAM at 384 ps, 100 ps after the other banks. A feed
+# longer than 120 um gets repeaters that split it into equal segments, placed
+# along the wire's path: upright from the driver-side buffer first, in the
+# channel between the SRAM columns, then across to the pin-side buffer.
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+set feed_segment 120
+set feed_repeaters 0
+for {set index 0} {[$block findInst clkbuf_sram_${index}_0] ne "NULL"} {incr index} {
+  set source [$block findInst clkbuf_sram_${index}_0]
+  set target [$block findInst clkbuf_sram_${index}_1]
+  lassign [$source getLocation] x0 y0
+  lassign [$target getLocation] x1 y1
+  set upright [expr {abs($y1 - $y0)}]
+  set length  [expr {$upright + abs($x1 - $x0)}]
+  set segments [expr {int(ceil(double($length) / $dbu / $feed_segment))}]
+  if {$segments < 2} continue
+  set feed [[$target findITerm A] getNet]
+  set net  $feed
+  for {set k 1} {$k < $segments} {incr k} {
+    set along [expr {$length * $k / $segments}]
+    if {$along <= $upright} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}]
+      set y $y1
+    }
+    set out [clock_net clknet_sram_${index}_r$k]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] \
+      clkbuf_sram_${index}_r$k]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set net $out
+    incr feed_repeaters
+  }
+  [$target findITerm A] disconnect
+  [$target findITerm A] connect $net
+  puts [format "SRAM clock feed %d: %.1f um, %d repeaters" $index \
+    [expr {double($length) / $dbu}] [expr {$segments - 1}]]
+}
+puts "SRAM clock feed repeaters: $feed_repeaters"
+
+# ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
@@ -231,6 +287,22 @@ set congestion_report $slice_dir/7_3_closure_congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
 
+# The whole slice is routed again on the guides. The incremental route of
+# runs E2 and E3 (about 950 nets) ran 40 minutes into its second pass and then
+# stopped on pins without an access point (DRT-1231) of nets that the ECO had
+# rerouted, so that no wire was left to take away; the full route of run R5
+# took 76 minutes and was clean.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "Signal wires taken away: $destroyed nets"
+
+# tee takes the command as a list: in braces, its variables were passed
+# unsubstituted, and run E4's fault report went to a file named $drc_report.
+#
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. The pin is named only in the router's log, which
 # is kept for that; the named nets lose their wires too, and the router runs
@@ -240,12 +312,10 @@ set drc_report $slice_dir/7_3_closure_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set route_log $slice_dir/7_3_closure_route_$attempt.log
   set failed [catch {
-    tee -file $route_log {
-      detailed_route \
+    tee -file $route_log [list detailed_route \
         -output_drc $drc_report \
         -drc_report_iter_step 5 \
-        -verbose 1
-    }
+        -verbose 1]
   } message]
   if {!$failed} break
   set stream [open $route_log]

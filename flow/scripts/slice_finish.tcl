@@ -2,7 +2,7 @@
 # slice_finish.tcl: fill, hand-off files and final timing
 # ------------------------------------------------------------------------------
 
-set slice_input   7_3_closure.odb
+set slice_input   7_4_eco.odb
 set slice_corners {SS FF}
 source [file join [file dirname [info script]] slice_load.tcl]
 

@@ -187,21 +187,25 @@ set congestion_report $top_dir/7_3_closure_congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
 
+# tee takes the command as a list: in braces, its variables were passed
+# unsubstituted, and run E4's fault report went to a file named $drc_report.
+#
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. The pin is named only in the router's log, which
 # is kept for that; the named nets lose their wires too, and the router runs
 # again. The error itself carries only its code (run R5's closure).
+# The pass count is capped as in the route stage.
+set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt
 set drc_report $top_dir/7_3_closure_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set route_log $top_dir/7_3_closure_route_$attempt.log
   set failed [catch {
-    tee -file $route_log {
-      detailed_route \
+    tee -file $route_log [list detailed_route \
         -output_drc $drc_report \
         -drc_report_iter_step 5 \
-        -verbose 1
-    }
+        -droute_end_iter $end_iter \
+        -verbose 1]
   } message]
   if {!$failed} break
   set stream [open $route_log]

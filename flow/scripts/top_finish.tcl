@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/7_3_closure.odb
+read_db $top_dir/[expr {[info exists ::env(TOP_FINISH_INPUT)] ? $::env(TOP_FINISH_INPUT) : "7_3_closure.odb"}]
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
 

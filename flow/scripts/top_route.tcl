@@ -132,9 +132,14 @@ if {$route_step eq "global"} {
   # check runs and finds nothing to repair.
   check_antennas -report_file $top_dir/7_route_antenna.rpt
 
+  # The pass count is capped so that a stalled hotspot still leaves a
+  # database; the closure stage routes what is left (run D3 stalled near 280
+  # faults from its tenth pass on, about ten minutes a pass).
+  set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 24}]
   detailed_route \
     -output_drc $top_dir/7_route_drc.rpt \
     -drc_report_iter_step 5 \
+    -droute_end_iter $end_iter \
     -verbose 1
   check_antennas -report_file $top_dir/7_route_antenna.rpt
   write_db $top_dir/7_route.odb
