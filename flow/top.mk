@@ -127,9 +127,11 @@ $(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_closure.tc
     $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,7_3_closure,,top_closure.tcl,$(TOP_ENV))
 
-# The finish reads the closure stage's database, or the detailed route's when
-# TOP_FINISH_FROM = 7_route.
-TOP_FINISH_FROM ?= 7_3_closure
+# The finish reads the detailed route's database, or the closure stage's when
+# TOP_FINISH_FROM = 7_3_closure. The closure is not in the default path: run
+# Z1 stopped on a pin without access point and, after routing the whole top
+# again in five passes, left 9,221 router faults and -209 ps of setup.
+TOP_FINISH_FROM ?= 7_route
 
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl
 	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen TOP_FINISH_INPUT=$(TOP_FINISH_FROM).odb,top_finish.tcl,$(TOP_ENV))

@@ -151,6 +151,28 @@ W4    072a346     twc_slice  sign-off run     +4.8      0       -8.5    \-      
                                                                                                     open nets, stale GDS; not kept
 W5    072a346     twc_slice  sign-off run     +5.1      0       +4.1    \-        0    12,209       whole run on X1 with --record:
                                                                                                     SIGNOFF PASS, 27 checks pass
+D4    40b8d76     ohrid_twc  detailed route   \-        \-      \-      \-        254  \-           on G7, uncapped, eight threads: 763
+                                                                                                    after the ninth pass, 254 after the
+                                                                                                    15th; stopped in the 16th, no database
+D5    40b8d76     ohrid_twc  detailed route   -19.7     -393    -2.0    \-        763  9,726 +      on G7, capped at nine passes: same
+                                                                                                    counts as D4; 663 faults in one 40 um
+                                                                                                    box of the mesh setup region
+N1    40b8d76     ohrid_twc  finish           -178.3    -10860  -36.2   \-        763  9,726 +      D5 on routed slice views, extracted:
+                                                                                                    collector paths from the mesh setup,
+                                                                                                    clock 463 ps at launch, 297 at capture
+V1    40b8d76     ohrid_twc  sign-off run     -178.3    -10580  -17.6   \-        \-   \-           whole run on N1, stopped after 26
+                                                                                                    minutes: netlist unreadable (562 cells
+                                                                                                    named as nets), 113 shorts in lvs
+Z1    40b8d76     ohrid_twc  closure          -209.0    -9846   -7.4    0         \-   \-           on D5: repair to -5.0 / +10.0 ps on
+                                                                                                    estimates, 536 cells inserted; router
+                                                                                                    stopped on DRT-1231, whole top routed
+                                                                                                    again in five passes, 9,221 faults;
+                                                                                                    not kept
+N2    40b8d76     ohrid_twc  finish           -178.3    -10860  -36.2   \-        763  9,726 +      N1 with 562 tap buffers renamed apart
+                                                                                                    from their nets; GDS with slices merged
+V2    40b8d76     ohrid_twc  sign-off run     -82.6     -3823   -106.1  \-        \-   9,535 +      whole run on N2 with --record: 11 pass;
+                                                                                                    routing, drc, lvs, slack, clocks, ir,
+                                                                                                    gatesim, crossings, structure open
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -29,6 +29,23 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
+# Instance names
+# ------------------------------------------------------------------------------
+
+# The clock-tree stage names each tap buffer after the net it drives
+# (clk_apb_root, clk_trunk_0 and 560 more), which Verilog does not allow: a
+# module's nets and instances share one name space, and Yosys stopped on the
+# netlist that sign-off writes (run V1). The buffers take a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "Instances renamed apart from nets of the same name: $renamed"
+
+# ------------------------------------------------------------------------------
 # Hand-off files
 # ------------------------------------------------------------------------------
 

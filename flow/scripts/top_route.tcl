@@ -133,9 +133,10 @@ if {$route_step eq "global"} {
   check_antennas -report_file $top_dir/7_route_antenna.rpt
 
   # The pass count is capped so that a stalled hotspot still leaves a
-  # database; the closure stage routes what is left (run D3 stalled near 280
-  # faults from its tenth pass on, about ten minutes a pass).
-  set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 24}]
+  # database. From the ninth pass on the router works on one core in one
+  # corner of the mesh setup region, 13 to 19 minutes a pass, for 30 to 70
+  # fewer faults each (run D4: 763 after the ninth pass, 254 after the 15th).
+  set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
   detailed_route \
     -output_drc $top_dir/7_route_drc.rpt \
     -drc_report_iter_step 5 \

@@ -9,65 +9,56 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Placed ohrid_twc (run T12, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_place.png)
+![Routed ohrid_twc (run N2, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
 
-**Status: not signed off.** Both levels were built again from an empty
-build folder in this pass. The slice's earlier build (runs F1 and E1) was
-judged whole twice (runs W1 and W2): W2 passed 24 checks, DRC, LVS,
-equivalence, IR, power, bench, mutants and coverage among them, and left
-clocks (slew at TT on one crossbar leaf) and electrical (the scan enable's
-slew) open. The rebuilt slice builds its scan enable tree and smaller clock
-clusters in the clock-tree stage (run C2) and routed clean in 76 minutes
-(run R5, +1.8 ps setup at SS and -3.3 ps hold at FF on its own extraction,
-conflict check 95.9 ps). Its closure stage stopped three times in the router
-on flop pins without an access point (runs E2 and E3), so its finish and third
-whole run have not been made. The top's tree now keeps its
-branches in the bands and balances after legalizing: across the hierarchy
-500.0 to 597.6 ps at SS with a skew of 97.6 ps on placement estimates (run
-K5), against 459 to 735 ps and 276 ps before (K2). With timing-driven layer
-assignment its global route reads -28.6 ps of setup at SS and -0.4 ps of hold
-at FF, without overflow (run G5); its detailed route (D3) stalled at about 280 router
-violations, nearly all in one corner of the mesh setup region, and was stopped
-after 15 passes without a database. A routability-driven placement with the
-scan chains stitched after the moves reads -19.7 ps and -2.0 ps at global
-route (run G7) and has not been routed in detail. The slice's figures come from the RTL of commit `072a346`; the top's
-from T11 on come from commit `40b8d76`, which registers the frame-done pulse
-once (specification, section 21.1). The figures of this pass were taken with the flow scripts of commits
-`59df584` to `4da4b3b`; each record in `runs/` names the commit of its run,
-and the README's figures were last updated at commit `3fd92fe`. Each figure names its run. CI (`make ci`)
-passed 10 of 10 steps in a fresh clone of `a023732`; it has not been run on
-this pass's commits.
+**Status: the slice is signed off; the top is not.** The slice passes its
+whole sign-off run: `SIGNOFF PASS twc_slice`, 27 checks, setup +5.1 ps and
+hold +4.1 ps (run W5, on the closure E4 and the threshold swaps X1). The top
+is built, routed in detail, finished and streamed to GDS with the slices'
+GDS merged, and its first whole run on a readable netlist (V2) passes 11
+checks (bench, coverage, design, grid, macros, placement, corners, mutants,
+size, lock, goals) and fails or leaves open the rest. Its router leaves 763
+faults, 663 of them in one 40 um corner of the mesh setup region crowded by
+716 hold buffers on scan inputs (run D5); setup is -82.6 ps at SS and hold
+-106.1 ps at FF from the axis_tready input, as no closure stage was kept
+(runs N2, V2). Figures of the slice come from the flow scripts of commit
+`a6ed4aa` and the RTL of `072a346`; those of the top from the scripts of
+this README's commit and the RTL of `40b8d76` (the renaming of tap buffers
+in the top's finish is the one script change after `a6ed4aa` that its runs
+used). Each figure names its run; `runs/runs.rst` lists every run. CI (`make
+ci`) passed on the commits of the previous pass; it has not been run on this
+pass's commits.
 
-The routed slice (run E1) is runs/twc_slice_route.png, and the top's global
+The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G5) is runs/ohrid_twc_congestion.png.
 
-![Routed twc_slice (run E1, 92.0 x 278.6 um): eight SRAMs in two columns, the crossbar, merge unit and filters in the central channel](runs/twc_slice_route.png)
+![Routed twc_slice (run X1, 92.0 x 278.6 um): eight SRAMs in two columns, the crossbar, merge unit and filters in the central channel](runs/twc_slice_route.png)
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted (slice) | 0 ps | -6.3 ps, 5 endpoints (W1); +0.7 ps after closure (E1); rebuilt: +1.8 ps routed | W1, E1, R5 |
-| Hold, SS and FF, routed (slice) | 0 ps | +25.0 ps SS, +0.3 ps FF (W1); +27.1 and +5.4 ps after closure (E1); rebuilt: +24.0 and -3.3 ps routed | W1, E1, R5 |
-| Setup and hold, shift mode (slice) | 0 ps | setup -36.5 ns on the unbuffered scan enable (W1); +2.74 ns after closure | W1, W2 |
+| Setup, func, SS, routed and extracted (slice) | 0 ps | +5.1 ps (sign-off); -4.0 ps after the closure E4, before the threshold swaps | W5, E4, X1 |
+| Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W5, X1 |
+| Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W5 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -35.4 ps, 3 endpoints | T15 |
-| Setup and hold after the top's tree and global route | 0 ps | setup -19.7 ps at SS, hold -2.0 ps at FF | G7 |
-| Conflict-check stage reserve for ECO A (slice) | 80 ps | 80.2 ps routed; 78.0 ps after closure, 2 ps short (E1); rebuilt: 95.9 ps routed | F1, E1, R5 |
+| Setup and hold, top, routed and extracted | 0 ps | setup -82.6 ps at SS (110 endpoints), hold -106.1 ps at FF (327 endpoints, from axis_tready); global route read -19.7 and -2.0 ps | V2, G7 |
+| Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 48.4% routed, 48.5% after closure | W1, E1 |
+| Slice utilization | 47% | 48.6% routed | E4 |
 | Channels between slices | 12 um | 9.9 um in the top floorplan | T9 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 499.3 to 596.9 ps, skew 97.6 ps, at SS on placement estimates; one SRAM of the routed slice 30 ps later than its latest register | K7, R5 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | slice 0.48% (3.39 mV); top not run | W1, W2 |
-| Power of the slice, workload activity at 888 ps | | 68.2 mW, of it 49.8 mW in the SRAMs | W1 |
-| DRC, LVS and equivalence (slice) | clean | 0 DRC, LVS and equivalence pass | W1, W2 |
-| Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,401 routed (48,154 counted by sign-off) (W1); rebuilt: 51,850 routed | W1, R5 |
-| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 39,137 synthesized, 61,154 after the tree and hold repair | G5 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 4.26% (29.8 mV at the north edge); slice passes its own limit | V2, W5 |
+| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 444.5 mW, each slice counted with its own run | W5, V2 |
+| DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 113 shorts in LVS and 13 of 16 DRC items failing at the router's hotspot | W5, V2 |
+| Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W5, E4 |
+| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 61,173 routed | V2, D5 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
-| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the placed top (29 chains, 12,414 flops, slices by stand-in) | F1, E1, T5 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, N2 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -86,36 +77,41 @@ Closed: the specification, interface, review table and integration notes in
 both levels, frozen at `c7e884d` with one later change at `40b8d76`
 (specification, section 21.1); the top-level testbench with ten passing runs,
 mutants and coverage at both levels, in CI; the sign-off configurations;
-constraints of both modes at both levels; the slice through routing, GDS,
-views (one session a corner) and two whole sign-off runs of its earlier
-build; the rebuilt slice through detailed routing; the top through
-placement, clock tree and global route; the project's own scripts for scan
-shift, four-state simulation, flat timing, insertion and skew, SLVT share,
-utilization and channels, and IR of the levels (`checks/`, each seen to fail
-on a bad input). `make signoff` builds both levels to GDS and runs both whole
-sign-off runs and the hierarchy checks; the top is built on the slice views of
-the clock-tree stage up to detailed route and closed on the routed slice's.
+constraints of both modes at both levels; the slice, signed off by its whole
+run W5 (GDS, views one session a corner, closure and threshold swaps); the
+top through detailed route, finish and GDS; scan shift through every chain
+of both routed levels; the project's own scripts for scan shift, four-state
+simulation, flat timing, insertion and skew, SLVT share, utilization and
+channels, and IR of the levels (`checks/`, each seen to fail on a bad input).
+`make signoff` builds both levels to GDS and runs both whole sign-off runs and
+the hierarchy checks; the top is built on the slice views of the clock-tree
+stage up to detailed route, and its finish reads the routed slice's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- the slice's closure stage on the rebuild (runs E2 and E3 stopped on
-  DRT-1231; the fallback that routes the whole slice again has not run), and
-  its third whole run; W2's clocks and electrical rows stand until it passes;
-- the slice's clock feed of SRAM 5, taken from a leaf 250 um away: 361 ps of
-  slew at its first buffer and the SRAM clocked 30 ps after the latest
-  register (run R5);
-- the top's detailed route, closure stage, finish, GDS and whole sign-off
-  run. D3 stalled at about 280 faults in one corner of the mesh setup region,
-  which timing-driven placement packed densely. The routability-driven
-  placement (runs T15 to G7) has not been routed in detail;
-- the top's input ports (axis_tready, axi_rvalid, axi_arready) at -20 to
-  -29 ps at global route, and three mesh-setup paths at -39 ps at placement;
-- clock insertion across the hierarchy, 597.6 ps against 595 ps on placement
-  estimates (run K5), and the skew on extracted parasitics;
-- flat timing, SLVT share and IR of the routed top, and the scan shift of the
-  routed top;
-- three surviving mutants at the top, argued equivalent or timing-only in
-  `runs/b4_mutant_survivors.rst`, without a formal proof;
+- the top's routing: 763 router faults after nine passes (D5), nearly all in
+  one corner of the mesh setup region where 716 hold buffers on scan inputs
+  crowd the scan flops; the likely cause is chains that hop between leaf
+  copies of the mesh entries' clock gate, and the next step is to stitch the
+  chains within each copy and place and route again. Sign-off's routing, drc
+  and lvs (113 shorts) fail on them (V2);
+- the top's timing: no closure stage was kept. The finish of D5 on the routed
+  slice views reads -82.6 ps of setup and -106.1 ps of hold (V2); the early
+  slice views had given -19.7 and -2.0 ps. The closure stage (Z1) repaired to
+  -5.0 and +10.0 ps on estimates, stopped on a pin without access point, and
+  after routing the whole top again in five passes read -209.0 ps with 9,221
+  faults, so it was not kept;
+- the top's port skew (107 to 137 ps against 44.4 ps), 63 pins over the slew
+  limit, the top's VDD drop of 4.26% against 2.5%, and clock insertion
+  across the hierarchy on extracted wires;
+- gatesim of the top: the slices are simulated as RTL, and their assertions,
+  gated only by the slice's own synchronous reset register, fire at time 0
+  when registers start at random or at one. The assertions need a qualifier
+  that waits for a reset to be seen; that is an RTL change, not made;
+- the top's structure and crossings entries: 158 constant outputs, one
+  unread input and 145 crossings are not yet listed with their reasons;
+- five surviving mutants in the slice and three at the top (the latter argued
+  in `runs/b4_mutant_survivors.rst` without a formal proof);
 - the workload's throughput is met only in the sustained window (from
   output row 16 of a band on); over a whole 160-row band, window fill
   included, the slowest slice gives 596;
@@ -124,8 +120,9 @@ Open, each with its figure in `signoff/pending`:
 ## Using it
 
     make slice-place          # synthesis, floorplan, power grid, scan, placement of twc_slice
-    make slice-cts slice-early-views slice-route slice-closure slice-finish slice-views
-    make top-place top-cts top-route top-closure top-finish   # ohrid_twc on the early, then the routed slice views
+    make slice-cts slice-early-views slice-route slice-closure slice-eco slice-finish slice-views
+    make top-place top-cts top-route top-finish   # ohrid_twc on the early, then the routed slice views
+    make top-finish TOP_FINISH_FROM=7_3_closure    # through the closure stage, not the default (run Z1)
     make signoff              # both levels to GDS, both whole sign-off runs, hierarchy checks
     make check-scan-shift check-four-state check-hierarchy
     make ci                   # the checks that CI runs (also .ci/run)
