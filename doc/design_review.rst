@@ -89,6 +89,7 @@ passes on the design, and the run records hold the results.
        S3) and 82.4 ps after the clock tree (run C1). The earlier outline kept
        80.0 ps at global route (run R1), with no margin left. Routed and
        extracted, the slice keeps 80.2 ps (run F1), 0.2 ps over the reserve.
+       The signed-off slice keeps 86.7 ps (runs X1 and W5).
      - placed timing of twc_slice, with the conflict check's slack against its
        80 ps reserve
    * - 7
@@ -99,8 +100,10 @@ passes on the design, and the run records hold the results.
      - Fixed in the plan. The 3% is shared as 2.5% for the top and 0.5% for a
        slice, and each bump is modelled as its 16 um pad on the M9 straps
        (feed points in signoff/ohrid_twc_bumps.toml). The routed slice drops
-       0.48% (3.39 mV) in its sign-off run (run W1); the top's static IR has
-       not run yet.
+       0.48% (3.39 mV) in its sign-off run (run W1) and passes again in the
+       signed-off run W5. The routed top drops 4.26% on VDD (29.8 mV at the
+       die's north edge) in its first whole run (V2), over its 2.5% share: the
+       finding stays open for the top.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and
@@ -127,7 +130,11 @@ passes on the design, and the run records hold the results.
        overflowed in 12,861 gcells (run G1), because the band's western half
        was 42 to 55% full of cells, so the band is now 45 um high (die 636.9 x
        323.7 um). The top's global route then ends with no overflow, M4 at 25%
-       and M6 at 19% of their tracks (run G2).
+       and M6 at 19% of their tracks (run G2). The routability-driven
+       placement also routes globally without overflow (run G7), and its
+       detailed route leaves 763 faults, nearly all in one corner of the mesh
+       setup region crowded by hold buffers rather than in the band's wiring
+       (run D5).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -143,8 +150,12 @@ passes on the design, and the run records hold the results.
        reaches the slice pins at 263 to 271 ps and the slices' registers stay
        within 474 to 594 ps (run K2). The top's registers span 459 to 735 ps,
        because the configuration crossing's capture branch came out late after
-       legalization, so the skew is 276 ps. The finding stays open until the
-       tree meets 595 and 100 ps.
+       legalization, so the skew is 276 ps. Leaf copies of that gate and
+       balancing after legalization give 499.3 to 596.9 ps across the
+       hierarchy with 97.6 ps of skew on placement estimates (run K7); the
+       signed-off slice clocks its registers at 270.0 to 322.5 ps (run X1).
+       The finding stays open until the tree meets 595 and 100 ps on
+       extracted wires.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows
