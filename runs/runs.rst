@@ -173,6 +173,10 @@ N2    40b8d76     ohrid_twc  finish           -178.3    -10860  -36.2   \-      
 V2    40b8d76     ohrid_twc  sign-off run     -82.6     -3823   -106.1  \-        \-   9,535 +      whole run on N2 with --record: 11 pass;
                                                                                                     routing, drc, lvs, slack, clocks, ir,
                                                                                                     gatesim, crossings, structure open
+H1    40b8d76     both       hierarchy        -82.6     -3700   -92.6   \-        \-   \-           flat on V2 and W5: SLVT 11.61% and
+                                                                                                    floorplan targets pass; clock tree 529.0
+                                                                                                    to 728.8 ps, skew 199.9 ps; IR sum
+                                                                                                    cannot run (top ir open)
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -26,8 +26,9 @@ faults, 663 of them in one 40 um corner of the mesh setup region crowded by
 this README's commit and the RTL of `40b8d76` (the renaming of tap buffers
 in the top's finish is the one script change after `a6ed4aa` that its runs
 used). Each figure names its run; `runs/runs.rst` lists every run. CI (`make
-ci`) passed on the commits of the previous pass; it has not been run on this
-pass's commits.
+ci`) passed 10 of 10 steps in 22.7 minutes in a fresh clone of `6908b43`
+with an empty HOME. The hierarchy checks were run on V2 and W5: SLVT share and
+floorplan targets pass; flat timing, clock tree and the IR sum fail.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G5) is runs/ohrid_twc_congestion.png.
@@ -43,14 +44,15 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W5 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -35.4 ps, 3 endpoints | T15 |
 | Setup and hold, top, routed and extracted | 0 ps | setup -82.6 ps at SS (110 endpoints), hold -106.1 ps at FF (327 endpoints, from axis_tready); global route read -19.7 and -2.0 ps | V2, G7 |
+| Flat timing across the hierarchy | 0 ps | setup -82.6 ps at SS; hold -26.0 ps SS and -92.6 ps FF in func, -468.2 and -340.2 ps in shift | V2, W5 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 48.6% routed | E4 |
-| Channels between slices | 12 um | 9.9 um in the top floorplan | T9 |
+| Slice utilization | 47% | 48.6% routed (floorplan_targets) | W5 |
+| Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | V2 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
-| SLVT share of cells | 28% | 12.5% on placed inputs; the routed figure is still to come | S3 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 499.3 to 596.9 ps, skew 97.6 ps, at SS on placement estimates; one SRAM of the routed slice 30 ps later than its latest register | K7, R5 |
+| SLVT share of cells | 28% | 11.61% of 346,933 cells (top and six slices, routed) | V2, W5 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 529.0 to 728.8 ps, skew 199.9 ps, at SS on the routed netlists; top part 305.3 to 404.3 ps to the slices' pins (K7 on estimates: 499.3 to 596.9 ps) | V2, W5 |
 | Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 4.26% (29.8 mV at the north edge); slice passes its own limit | V2, W5 |
 | Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 444.5 mW, each slice counted with its own run | W5, V2 |
 | DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 113 shorts in LVS and 13 of 16 DRC items failing at the router's hotspot | W5, V2 |
@@ -102,8 +104,12 @@ Open, each with its figure in `signoff/pending`:
   after routing the whole top again in five passes read -209.0 ps with 9,221
   faults, so it was not kept;
 - the top's port skew (107 to 137 ps against 44.4 ps), 63 pins over the slew
-  limit, the top's VDD drop of 4.26% against 2.5%, and clock insertion
-  across the hierarchy on extracted wires;
+  limit, the top's VDD drop of 4.26% against 2.5% (so the IR sum of the
+  levels cannot run), and clock insertion across the hierarchy on the routed
+  netlists: 529.0 to 728.8 ps with 199.9 ps of skew, the top part reaching
+  slice 5's pin 99 ps after slice 0's;
+- flat timing across the hierarchy: setup -82.6 ps, hold -92.6 ps at FF in
+  func and -468.2 ps in shift;
 - gatesim of the top: the slices are simulated as RTL, and their assertions,
   gated only by the slice's own synchronous reset register, fire at time 0
   when registers start at random or at one. The assertions need a qualifier
