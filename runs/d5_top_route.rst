@@ -118,3 +118,21 @@ rows were removed. The open items, each with its figure in the pending list:
 Sign-off's own timing (-82.6 ps) and OpenROAD's extraction in the finish
 (-178.3 ps) differ by about 100 ps on this top; which of the two the
 difference comes from was not found in this pass.
+
+H1: hierarchy checks on V2 and W5
+=================================
+
+``make check-hierarchy HIER_THREADS=6``, 46 minutes, on the whole runs V2
+(top) and W5 (slice):
+
+::
+
+   flat_timing: FAIL 5 checks below 0 ps slack: setup func SS -82.6 ps, hold func SS -26.0 ps, hold shift SS -468.2 ps, hold func FF -92.6 ps, hold shift FF -340.2 ps
+   clock_tree: FAIL clk_core insertion 728.8 ps, clk_core skew 199.9 ps (insertion at most 595, skew at most 100)
+   slvt_share: PASS 11.61% SLVT of 346933 cells (top plus 6 slices; at most 28%)
+   floorplan_targets: PASS slice utilization 48.6% (+1.6 points from 47%), widest channel 9.936 um (at most 12)
+   ir_levels: FAIL /work/main/build/signoff_top/report.json has no ir result (check open)
+
+The top part of the tree reaches the slices' clock pins at 305.3 ps (slice 0)
+to 404.3 ps (slice 5); on placement estimates (K7) the whole tree spanned
+499.3 to 596.9 ps.

@@ -177,6 +177,8 @@ H1    40b8d76     both       hierarchy        -82.6     -3700   -92.6   \-      
                                                                                                     floorplan targets pass; clock tree 529.0
                                                                                                     to 728.8 ps, skew 199.9 ps; IR sum
                                                                                                     cannot run (top ir open)
+CI5   6908b43     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME:
+                                                                                                    10 of 10 steps pass, 22.7 minutes
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -21,11 +21,11 @@ size, lock, goals) and fails or leaves open the rest. Its router leaves 763
 faults, 663 of them in one 40 um corner of the mesh setup region crowded by
 716 hold buffers on scan inputs (run D5); setup is -82.6 ps at SS and hold
 -106.1 ps at FF from the axis_tready input, as no closure stage was kept
-(runs N2, V2). Figures of the slice come from the flow scripts of commit
-`a6ed4aa` and the RTL of `072a346`; those of the top from the scripts of
-this README's commit and the RTL of `40b8d76` (the renaming of tap buffers
-in the top's finish is the one script change after `a6ed4aa` that its runs
-used). Each figure names its run; `runs/runs.rst` lists every run. CI (`make
+(runs N2, V2). Figures of the slice (E4, X1, W5) come from the flow scripts
+of commit `a6ed4aa` and the RTL of `072a346`. Figures of the top's route,
+finish and whole run (D5, N2, V2) come from the flow scripts of commit
+`e18ca20` and the RTL of `40b8d76`. The hierarchy figures (H1) and the CI
+result were added to this README at commit `a18301e`. Each figure names its run; `runs/runs.rst` lists every run. CI (`make
 ci`) passed 10 of 10 steps in 22.7 minutes in a fresh clone of `6908b43`
 with an empty HOME. The hierarchy checks were run on V2 and W5: SLVT share and
 floorplan targets pass; flat timing, clock tree and the IR sum fail.
