@@ -78,6 +78,7 @@
    "+test=r_stall +seed=6",
    "+test=envelope +seed=7",
    "+test=seams +seed=8",
+   "+test=slopes +seed=10",
    "+test=registers +seed=9",
    "+test=golden +case=basic"
   ]

@@ -43,14 +43,16 @@ signoff_step() {
 step model_tests python3 -m pytest -q model/test_model.py
 step documents bash -c 'mkdir -p build/doc && for f in doc/*.rst; do python3 -m docutils --halt=2 "$f" build/doc/$(basename "$f" .rst).html || exit 1; done'
 
-# Function: lock, design, bench, mutants and coverage at each level
+# Function: lock, design, bench, mutants and coverage at each level. The
+# top's configuration names the slice's synthesized netlist as its model, so
+# the top's step follows the slice's synthesis.
 step signoff_slice_function signoff_step "$OUT/signoff_slice_function" \
   signoff/twc_slice.toml --only lock,design,bench,mutants,coverage --out "$OUT/signoff_slice"
-step signoff_top_function signoff_step "$OUT/signoff_top_function" \
-  signoff/ohrid_twc.toml --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
 
 # Flow of the main partition through placement
 step slice_flow make slice-place THREADS="$THREADS"
+step signoff_top_function signoff_step "$OUT/signoff_top_function" \
+  signoff/ohrid_twc.toml --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
 step slice_flow_check make slice-flowcheck THREADS="$THREADS"
 step slice_floorplan_check make slice-check THREADS="$THREADS"
 step slice_early signoff_step "$OUT/slice_early" \

@@ -444,15 +444,28 @@ module ohrid_twc_tb;
     // Frames
     // ---------------------------------------------------------------------------
 
-    static task automatic prepare_frame(input frame_config_t c, input geometry_t g, input string label,
-                                 output model_stats_t stats);
-      build_mesh(c, g);
+    static task automatic expect_frame(input frame_config_t c, input string label, output model_stats_t stats);
       active_config = c;
       clear_expectations();
       stats = model_frame(c);
       if (label != "")
         $display("frame %s: %0d strips x %0d rows, layer %0dx%0d, %s", label, c.num_strips, c.out_rows,
                  c.layer_width, c.layer_height, describe_stats(stats));
+    endtask
+
+    static task automatic prepare_frame(input frame_config_t c, input geometry_t g, input string label,
+                                 output model_stats_t stats);
+      build_mesh(c, g);
+      expect_frame(c, label, stats);
+    endtask
+
+    static task automatic run_eye_frame(input frame_config_t c, input eye_mesh_t eyes [2], input string label,
+                                        output model_stats_t stats);
+      build_eye_mesh(c, eyes);
+      expect_frame(c, label, stats);
+      program_config(c);
+      start_frame(0);
+      wait_frame_done(label);
     endtask
 
     static task automatic program_config(input frame_config_t c);
@@ -1172,6 +1185,51 @@ module ohrid_twc_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Test: mirrored eyes and steep strip rows
+    // ---------------------------------------------------------------------------
+
+    static task automatic test_slopes();
+      frame_config_t c;
+      eye_mesh_t     eyes [2];
+      model_stats_t  stats;
+
+      fabric_settings(8, 30, 10, 90, 1);
+      display_settings(95, 0, 0, 0);
+      power_on_reset();
+
+      // Right eye mirrored within each strip
+      c = make_config(1024, 256, NUM_SLICES, 8, 0);
+      eyes[0] = make_eye_mesh(30.3, 20.6, 96.0, 1.0, 0.0, 1.0);
+      eyes[1] = make_eye_mesh(125.8, 20.85, 96.0, -1.0, 0.0, 1.0);
+      run_eye_frame(c, eyes, "right eye mirrored", stats);
+
+      // Both eyes mirrored at different scales, with a slight roll
+      eyes[0] = make_eye_mesh(118.6, 30.2, 96.0, -0.9, -0.03, 1.0);
+      eyes[1] = make_eye_mesh(128.1, 30.7, 96.0, -1.1, -0.03, 1.0);
+      run_eye_frame(c, eyes, "both eyes mirrored", stats);
+
+      // Right eye four rows down per pixel. Its odd row slot moves from k to k + 4
+      // within one word column, so the word held from the previous pixel must not
+      // be taken for the new one.
+      c = make_config(1024, 1024, NUM_SLICES, 8, 0);
+      eyes[0] = make_eye_mesh(30.3, 40.5, 96.0, 1.0, 0.0, 1.0);
+      eyes[1] = make_eye_mesh(32.3, 40.5, 96.0, 0.25, 4.0, 1.0);
+      run_eye_frame(c, eyes, "right eye four rows per pixel", stats);
+      if (stats.row_clamped == 0 || stats.max_row_span < WINDOW_ROWS)
+        fail("steep case does not reach the row clamp");
+
+      // On an eight-row layer pixel 0 reads rows 0 and 1, and pixel 1 waits for
+      // row 7, the last row fetched. The fill buffer must then drain while no pair
+      // is mapped, or the slice waits forever.
+      c = make_config(1024, 8, NUM_SLICES, 2, 0);
+      eyes[0] = make_eye_mesh(10.3, 0.5, 96.0, 1.0, 7.5, 0.0);
+      eyes[1] = make_eye_mesh(12.6, 0.5, 96.0, 1.0, 7.5, 0.0);
+      run_eye_frame(c, eyes, "second pixel on the last row", stats);
+      if (stats.rows_fetched != 8 || stats.edge_clamped == 0)
+        fail("short-layer case does not fetch exactly the layer's eight rows");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Test: register file
     // ---------------------------------------------------------------------------
 
@@ -1578,6 +1636,7 @@ module ohrid_twc_tb;
       "reset_sweep":  bench::test_reset_sweep();
       "r_stall":      bench::test_r_stall();
       "envelope":     bench::test_envelope();
+      "slopes":       bench::test_slopes();
       "seams":        bench::test_seams();
       "registers":    bench::test_registers();
       "golden":       bench::test_golden();

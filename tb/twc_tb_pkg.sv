@@ -62,6 +62,16 @@ package twc_tb_pkg;
     int  slope_jitter;
   } geometry_t;
 
+  // Affine mesh of one eye, whose start moves by strip_u from one strip to the next
+  typedef struct {
+    real u_origin;
+    real v_origin;
+    real strip_u;
+    real du_dx;
+    real dv_dx;
+    real dv_dy;
+  } eye_mesh_t;
+
   typedef struct {
     logic [63:0] data;
     logic        first;
@@ -277,6 +287,18 @@ package twc_tb_pkg;
     return g;
   endfunction
 
+  function automatic eye_mesh_t make_eye_mesh(real u_origin, real v_origin, real strip_u, real du_dx,
+                                               real dv_dx, real dv_dy);
+    eye_mesh_t e;
+    e.u_origin = u_origin;
+    e.v_origin = v_origin;
+    e.strip_u  = strip_u;
+    e.du_dx    = du_dx;
+    e.dv_dx    = dv_dx;
+    e.dv_dy    = dv_dy;
+    return e;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Mesh table
   // ---------------------------------------------------------------------------
@@ -326,6 +348,34 @@ package twc_tb_pkg;
           record[115:96]  = to_slope(g.scale_x * sin_roll, g.slope_jitter);
           record[147:128] = to_slope(-g.scale_y * sin_roll, g.slope_jitter);
           record[179:160] = to_slope(g.scale_y * cos_roll, g.slope_jitter);
+          mesh_table[(m * c.num_strips + strip) * 2 + eye] = record;
+        end
+      end
+    end
+  endfunction
+
+  // Slopes are given per eye, so that one eye can be mirrored or stepped across rows
+  function automatic void build_eye_mesh(frame_config_t c, eye_mesh_t eyes [2]);
+    int   mesh_rows;
+    real  u;
+    real  v;
+    logic [255:0] record;
+
+    mesh_rows = (c.out_rows + 15) / 16;
+    mesh_table = new[mesh_rows * c.num_strips * 2];
+    for (int m = 0; m < mesh_rows; m++) begin
+      for (int strip = 0; strip < c.num_strips; strip++) begin
+        for (int eye = 0; eye < 2; eye++) begin
+          u = eyes[eye].u_origin + eyes[eye].strip_u * strip;
+          v = eyes[eye].v_origin + eyes[eye].dv_dy * (16 * m);
+          for (int k = 0; k < 8; k++)
+            record[32*k +: 32] = random32();
+          record[29:0]    = to_position(u);
+          record[61:32]   = to_position(v);
+          record[83:64]   = to_slope(eyes[eye].du_dx, 0);
+          record[115:96]  = to_slope(eyes[eye].dv_dx, 0);
+          record[147:128] = to_slope(0.0, 0);
+          record[179:160] = to_slope(eyes[eye].dv_dy, 0);
           mesh_table[(m * c.num_strips + strip) * 2 + eye] = record;
         end
       end

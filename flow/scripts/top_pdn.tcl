@@ -34,13 +34,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # the north band keeps those layers for east-west signals.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
-# M8 and M9 mesh: every 10.8 um on M8, and on M9 a group of four straps under
-# each bump column, so that a bump's whole pad feeds the grid.
+# M8 and M9 mesh: every 10.8 um on M8, and on M9 a group of six straps along
+# each bump column. The four inner ones lie under the pad, so that a bump's
+# whole pad feeds the grid. The two outer ones carry current up to the north
+# edge, where VDD dropped 4.26% with four straps a column (run V2).
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 set bump_pitch 50.0
 set pad_straps {-6.0 -2.0 2.0 6.0}
+set column_straps {-10.0 -6.0 -2.0 2.0 6.0 10.0}
 foreach net {VDD VSS} first {25.0 50.0} {
-  foreach strap $pad_straps {
+  foreach strap $column_straps {
     add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
       -offset [expr {$first + $strap - 0.8}]
   }
@@ -68,15 +71,18 @@ puts "pdngen end [clock format [clock seconds] -format %T]"
 
 # One VDD and one VSS bump every 50 um in each direction, VSS offset by half a
 # pitch in both. Each is modelled as a 16 um pad: its feed points are spread
-# along the M9 straps that it covers, every 4 um.
+# along the M9 straps that it covers, every 4 um. The rows stand 6 um north of
+# the columns' pattern, so that the last VSS pad still fits below the north
+# edge and the last VDD row lies 6 um nearer to the dense north band.
 set pad 16.0
+set row_shift 6.0
 set bumps [open $top_dir/3_pdn_bumps.csv w]
 puts $bumps "net,x_um,y_um"
 set count(VDD) 0
 set count(VSS) 0
 foreach net {VDD VSS} first {25.0 50.0} {
   for {set x $first} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set y [expr {$first + $row_shift}]} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       incr count($net)
       foreach strap $pad_straps {
         for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2} {set dy [expr {$dy + 4.0}]} {

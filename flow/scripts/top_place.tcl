@@ -180,6 +180,38 @@ for {set chain $first_top} {$chain < $chain_count - 1} {incr chain} {
 lappend scan_chains [list clk_apb "scan_in\[[expr {$chain_count - 1}]\]" "scan_out\[[expr {$chain_count - 1}]\]"]
 set scan_chain_file   $top_dir/scan_chains.txt
 set scan_sync_pattern *stage_first*
+
+# A scan hop between the branches of two clock gates needs hold buffers,
+# because the branches arrive apart. Ordered by height alone, 8,091 of the
+# 12,410 hops of run D5 crossed to another clock net, as the mesh entries'
+# gates interleave their registers, and 716 hold buffers on scan inputs
+# crowded one corner of the mesh setup region. Within each half strip the
+# chain therefore takes the registers of one clock net after another, in the
+# order of the nets' mean height, and each net's registers by height: 302
+# hops then cross, and the hops are 129 mm long instead of 196.
+set scan_group_of   [dict create]
+set scan_group_rank [dict create]
+foreach clock {clk_core clk_apb} {
+  set sums   [dict create]
+  set counts [dict create]
+  foreach element [scan_elements $clock] {
+    set inst [lindex $element 0]
+    set net  [[[$inst findITerm CLK] getNet] getName]
+    dict set scan_group_of [$inst getName] $net
+    dict incr sums   $net [lindex [$inst getLocation] 1]
+    dict incr counts $net
+  }
+  set means {}
+  dict for {net sum} $sums { lappend means [list $net [expr {$sum / [dict get $counts $net]}]] }
+  foreach pair [lsort -integer -index 1 $means] {
+    dict set scan_group_rank [lindex $pair 0] [dict size $scan_group_rank]
+  }
+}
+proc scan_y {element} {
+  set inst [lindex $element 0]
+  set rank [dict get $::scan_group_rank [dict get $::scan_group_of [$inst getName]]]
+  expr {$rank * 100000000 + [lindex [$inst getLocation] 1]}
+}
 scan_stitch
 
 # ------------------------------------------------------------------------------

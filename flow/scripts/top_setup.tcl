@@ -48,13 +48,15 @@ proc set_parasitics {} {
 # ------------------------------------------------------------------------------
 
 # Clock nets route on M5 to M7, so their horizontal runs, the trunk's along
-# the north band among them, take M6. The trunk's rule doubles the width on M6
-# and M7, and clock wires are estimated at half the platform's resistance of
-# those layers (M6 11.9, M7 12.5 ohm/um): the trunk sets the balance between
-# the taps, the short leaf nets matter little.
+# the north band among them, take M6. The router takes the trunk down to M4
+# and M5 around the via stacks under each M7 strap, and extraction of run D5
+# put the slice pins at 305 to 404 ps at SS, where the tree had balanced them
+# at 263 to 272 ps on an estimate of half the resistance of M6 and M7. Clock
+# wires are estimated at 1.4 times that resistance (M6 11.9, M7 12.5 ohm/um),
+# which came within 25 ps of the extracted arrivals on the same database.
 proc top_settings {} {
   set_parasitics
-  set_wire_rc -clock -h_resistance 5.93e-3 -h_capacitance 1.76e-1 -v_resistance 6.27e-3 -v_capacitance 1.47e-1
+  set_wire_rc -clock -h_resistance 1.66e-2 -h_capacitance 1.76e-1 -v_resistance 1.75e-2 -v_capacitance 1.47e-1
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_placement_padding -global -left 1 -right 1
   foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* *_ASAP7_75t_SL} {
