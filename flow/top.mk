@@ -92,7 +92,7 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global_place.odb
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
 
-.PHONY: top-cts top-groute top-route top-closure top-finish
+.PHONY: top-cts top-groute top-route top-route-repair top-closure top-eco top-finish
 
 top-cts:    $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_1_global_route.odb
@@ -119,19 +119,37 @@ $(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.t
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_1_global_route.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(call top_stage,7_route,TOP_ROUTE_STEP=detailed,top_route.tcl)
 
-# Closure on the routed top: the last setup and hold misses repaired on
-# extracted parasitics, and the touched nets routed again
+# Closure on the routed top: slew, load and hold repaired on extracted
+# parasitics, and the touched nets routed again
 top-closure: $(TOP_DIR)/7_3_closure.odb
 
-$(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_closure.tcl \
+$(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_2_route_repair.odb $(TOP_SCRIPTS)/top_closure.tcl \
     $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,7_3_closure,,top_closure.tcl,$(TOP_ENV))
 
-# The finish reads the detailed route's database, or the closure stage's when
-# TOP_FINISH_FROM = 7_3_closure. The closure is not in the default path: run
-# Z1 stopped on a pin without access point and, after routing the whole top
+# The detailed route's last faults, routed again with their neighbours
+top-route-repair: $(TOP_DIR)/7_2_route_repair.odb
+
+$(TOP_DIR)/7_2_route_repair.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_route_repair.tcl
+	$(call top_stage,7_2_route_repair,,top_route_repair.tcl)
+
+# Threshold swaps on the routed top, which change no wire. They start from
+# the detailed route. The route repair, and the closure stage after it, are
+# not in the default path: the repair left 658 faults where the route stage
+# had left 194 (run Y1).
+TOP_ECO_FROM ?= 7_route
+top-eco: $(TOP_DIR)/7_4_eco.odb
+
+$(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tcl \
+    $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,7_4_eco_extract,TOP_ECO_STEP=extract TOP_ECO_INPUT=$(TOP_ECO_FROM).odb,top_eco.tcl,$(TOP_ENV))
+	$(call top_stage,7_4_eco,TOP_ECO_STEP=swap TOP_ECO_INPUT=$(TOP_ECO_FROM).odb,top_eco.tcl,$(TOP_ENV))
+	$(call top_stage,7_4_eco_report,TOP_ECO_STEP=report,top_eco.tcl,$(TOP_ENV))
+
+# The finish reads the swap stage's database. Run Z1 of the closure stage
+# stopped on a pin without access point and, after routing the whole top
 # again in five passes, left 9,221 router faults and -209 ps of setup.
-TOP_FINISH_FROM ?= 7_route
+TOP_FINISH_FROM ?= 7_4_eco
 
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl
 	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen TOP_FINISH_INPUT=$(TOP_FINISH_FROM).odb,top_finish.tcl,$(TOP_ENV))

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/7_route.odb
+read_db $top_dir/7_2_route_repair.odb
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
 set closure_script [file normalize [info script]]
@@ -23,6 +23,14 @@ proc marker_count {file} {
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
   return $count
+}
+
+# The tap buffers bear their nets' names, which gave the clock nets wrong
+# parasitics from a SPEF read back (run Q2), so they take the finish's suffix.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
 }
 
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -85,20 +93,13 @@ set before [design_state $block]
 # ------------------------------------------------------------------------------
 
 # Slew and load first, with the scan enable released from its case analysis
-# as in the clock-tree stage. Setup is then repaired by sizing, which leaves
-# the routed nets in place, and by buffering where sizing falls short. Hold
-# repair may use the delay cells.
+# as in the clock-tree stage, then hold with the delay cells. Setup is left to
+# the threshold swaps of the next stage, which need no new wires.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-if {[sta::time_sta_ui [sta::worst_slack_scene slow max]] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 0
 puts "Repair done after [elapsed]"
 
 # ------------------------------------------------------------------------------
@@ -187,14 +188,51 @@ set congestion_report $top_dir/7_3_closure_congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
 
+# The router can stop on a pin without an access point (DRT-1231), named only
+# in its log. The nets of the cells within 2 um of the pin's cell lose their
+# wires too, and the router runs again. Routing the whole top again instead
+# left 9,221 faults after five passes (run Z1).
+proc find_named {kind name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$::block find$kind $candidate]
+    if {$object ne "NULL"} { return $object }
+  }
+  return "NULL"
+}
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins $bx,$by $inst
+    }
+  }
+}
+proc neighbour_nets {inst} {
+  set box [$inst getBBox]
+  set reach [expr {2 * $::dbu}]
+  set found {}
+  for {set bx [expr {([$box xMin] - $reach) / $::bin}]} {$bx <= ([$box xMax] + $reach) / $::bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach) / $::bin}]} {$by <= ([$box yMax] + $reach) / $::bin} {incr by} {
+      if {![dict exists $::bins $bx,$by]} continue
+      foreach other [dict get $::bins $bx,$by] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+          set type [$net getSigType]
+          if {$type eq "POWER" || $type eq "GROUND"} continue
+          lappend found $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # tee takes the command as a list: in braces, its variables were passed
-# unsubstituted, and run E4's fault report went to a file named $drc_report.
-#
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The pin is named only in the router's log, which
-# is kept for that; the named nets lose their wires too, and the router runs
-# again. The error itself carries only its code (run R5's closure).
-# The pass count is capped as in the route stage.
+# unsubstituted. The pass count is capped as in the route stage.
 set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt
 set drc_report $top_dir/7_3_closure_drc.rpt
@@ -208,42 +246,24 @@ for {set attempt 1} {1} {incr attempt} {
         -verbose 1]
   } message]
   if {!$failed} break
+  if {$attempt == 4 || ![string match *1231* $message]} {
+    error $message
+  }
   set stream [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
   close $stream
-  set access_nets {}
+  set freed 0
   foreach {line word} $pins {
-    set word [string map {\\ {}} $word]
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend access_nets $net
-    }
-  }
-  if {$attempt == 3 || ![string match *1231* $message]} {
-    error $message
-  }
-  foreach net $access_nets {
-    puts "Pin access failed on [$net getName], which is routed again"
-    odb::dbWire_destroy [$net getWire]
-  }
-
-  # A pin whose net the ECO rerouted has no wire left to take away (run E2).
-  # Every signal wire then goes, and the router routes the whole block again
-  # on the global route's guides.
-  if {![llength $access_nets]} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set iterm [find_named ITerm $word]
+    if {$iterm eq "NULL"} continue
+    foreach net [neighbour_nets [$iterm getInst]] {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      incr freed
     }
-    puts "Pin access failed on a rerouted net: $destroyed nets are routed again"
+  }
+  puts "Pin access failed on [expr {[llength $pins] / 2}] pins: $freed more nets lose their wires (attempt $attempt)"
+  if {!$freed} {
+    error "pin access failed on pins whose neighbours have no wire left: $message"
   }
 }
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt

@@ -1,0 +1,184 @@
+# ------------------------------------------------------------------------------
+# top_route_repair.tcl: the detailed route's last faults routed again
+# ------------------------------------------------------------------------------
+
+# The route stage's pass cap leaves faults in the crowded spots of the north
+# band, such as the repeaters above slices 0 and 1 (194 after nine passes,
+# run D6). Further passes of the whole router run on one core. Here only the
+# nets at the faults and their neighbours lose their wires, the global router
+# gives them new guides, and the detailed router routes them around the rest.
+
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $top_dir/7_route.odb
+read_trunk_views
+source $platform_dir/liberty_suppressions.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+top_settings
+
+proc elapsed {} { return "[expr {[clock seconds] - $::start}] s" }
+
+proc marker_count {file} {
+  if {![file exists $file]} { return 0 }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Nets at the faults
+# ------------------------------------------------------------------------------
+
+# Each fault's box, widened by the margin, takes the signal nets of every cell
+# it touches, besides the nets and cells that the report names.
+set margin [expr {round(1.0 * $dbu)}]
+set stream [open $top_dir/7_route_drc.rpt]
+set report [read $stream]
+close $stream
+
+set nets [dict create]
+proc take_net {net} {
+  if {$net eq "NULL" || [$net isSpecial]} return
+  set type [$net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} return
+  dict set ::nets [$net getName] $net
+}
+proc take_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    take_net [$iterm getNet]
+  }
+}
+proc find_named {kind name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$::block find$kind $candidate]
+    if {$object ne "NULL"} { return $object }
+  }
+  return "NULL"
+}
+
+# Cells are binned on a 5 um grid, so that each box looks at a few bins only.
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins $bx,$by $inst
+    }
+  }
+}
+
+set faults 0
+foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $report] {
+  incr faults
+  foreach source [split [string trim $sources]] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      take_net [find_named Net $name]
+    } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+      set inst [find_named Inst $name]
+      if {$inst ne "NULL"} { take_inst $inst }
+    }
+  }
+  set lx [expr {round($x1 * $dbu) - $margin}]
+  set ly [expr {round($y1 * $dbu) - $margin}]
+  set ux [expr {round($x2 * $dbu) + $margin}]
+  set uy [expr {round($y2 * $dbu) + $margin}]
+  for {set bx [expr {$lx / $bin}]} {$bx <= $ux / $bin} {incr bx} {
+    for {set by [expr {$ly / $bin}]} {$by <= $uy / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach inst [dict get $bins $bx,$by] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $lx || [$box xMin] > $ux || [$box yMax] < $ly || [$box yMin] > $uy} continue
+        take_inst $inst
+      }
+    }
+  }
+}
+puts "Faults read: $faults; nets to route again: [dict size $nets] after [elapsed]"
+if {!$faults} {
+  error "no fault read from $top_dir/7_route_drc.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Route again
+# ------------------------------------------------------------------------------
+
+# The nets lose their wires inside the global router's incremental mode, which
+# gives them new guides when it closes.
+set_global_routing_layer_adjustment M2-M7 0.10
+global_route -start_incremental
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set congestion_report $top_dir/7_2_route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
+
+# The router can stop on a pin without an access point (DRT-1231). The pin is
+# named only in the router's log. Its net and the nets of the cells within
+# 2 um of its cell lose their wires too, and the router runs again.
+proc neighbour_nets {inst} {
+  set box [$inst getBBox]
+  set reach [expr {2 * $::dbu}]
+  set found {}
+  for {set bx [expr {([$box xMin] - $reach) / $::bin}]} {$bx <= ([$box xMax] + $reach) / $::bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach) / $::bin}]} {$by <= ([$box yMax] + $reach) / $::bin} {incr by} {
+      if {![dict exists $::bins $bx,$by]} continue
+      foreach other [dict get $::bins $bx,$by] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+          set type [$net getSigType]
+          if {$type eq "POWER" || $type eq "GROUND"} continue
+          lappend found $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
+set drc_report $top_dir/7_2_route_repair_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $top_dir/7_2_route_repair_$attempt.log
+  set failed [catch {
+    tee -file $route_log [list detailed_route \
+        -output_drc $drc_report \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $end_iter \
+        -verbose 1]
+  } message]
+  if {!$failed} break
+  if {$attempt == 4 || ![string match *1231* $message]} {
+    error $message
+  }
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set freed 0
+  foreach {line word} $pins {
+    set iterm [find_named ITerm $word]
+    if {$iterm eq "NULL"} continue
+    foreach net [neighbour_nets [$iterm getInst]] {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "Pin access failed on [expr {[llength $pins] / 2}] pins: $freed more nets lose their wires (attempt $attempt)"
+  if {!$freed} {
+    error "pin access failed on pins whose neighbours have no wire left: $message"
+  }
+}
+set violations [marker_count $drc_report]
+puts "Detailed route violations: $violations after [elapsed]"
+check_antennas -report_file $top_dir/7_2_route_repair_antenna.rpt
+write_db $top_dir/7_2_route_repair.odb
+puts "Route repair done after [elapsed]"
