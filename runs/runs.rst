@@ -179,6 +179,49 @@ H1    40b8d76     both       hierarchy        -82.6     -3700   -92.6   \-      
                                                                                                     cannot run (top ir open)
 CI5   6908b43     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME:
                                                                                                     10 of 10 steps pass, 22.7 minutes
+Q1    40b8d76     ohrid_twc  clock estimate   \-        \-      \-      \-        \-   \-           N2 estimated again at four clock wire
+                                                                                                    resistances: 1.4 times M6/M7 put the slice
+                                                                                                    pins at 329.6 to 395.6 ps against 305.5 to
+                                                                                                    404.4 extracted
+Q2    40b8d76     ohrid_twc  extraction       -82.6     -3849   -106.4  \-        763  \-           D5 with the tap buffers renamed before its
+                                                                                                    SPEF is read; with shared names -178.3 ps
+                                                                                                    (N1, Z1)
+A1    40b8d76     ohrid_twc  structure        \-        \-      \-      \-        \-   \-           structure and crossings pass on N2 with
+                                                                                                    the new [[allow]] and [[crossing]] entries
+A2    40b8d76     ohrid_twc  gatesim          \-        \-      \-      \-        \-   \-           slice assertions armed by a reset: fire at
+                                                                                                    2 ns; after 16 cycles pass, but design
+                                                                                                    fails on the tool ifdef; not kept
+S5    40b8d76     twc_slice  synthesis        \-        \-      \-      \-        \-   \-           qualifier variants change the netlist
+                                                                                                    (40,455 and 41,085 cells against 41,188);
+                                                                                                    unchanged RTL gives the same netlist
+A3    40b8d76     ohrid_twc  gatesim          \-        \-      \-      \-        \-   \-           slice synthesized netlist as the macro's
+                                                                                                    model: 22 of 22 items pass
+B5    40b8d76     twc_slice  bench, mutants   \-        \-      \-      \-        \-   \-           slopes run kills survivors 17, 29, 95:
+                                                                                                    mutants 96.7% and 95%; 6 and 100 argued
+Q3    40b8d76     ohrid_twc  swap trial       -10.6     -17     -96.6   \-        763  9,726 +      new swap stage on D5: setup from -82.6 ps;
+                                                                                                    hold swaps mend 5 of 489 endpoints
+T16   40b8d76     ohrid_twc  placement        -17.9     -32     \-      \-        \-   \-           chains per clock net (302 of 12,410 hops
+                                                                                                    cross, D5: 8,091); six M9 straps a bump
+                                                                                                    column
+K8    40b8d76     ohrid_twc  clock tree       -163.9    -12996  -35.3   \-        \-   9,158 +      tree on 1.4 x M6/M7: 635.2 to 743.0 ps at
+                                                                                                    SS, skew 190.6 ps at FF; 2,072 hold cells
+                                                                                                    (K7: 7,279)
+G8    40b8d76     ohrid_twc  global route     -63.5     -2065   -80.6   0         \-   9,185 +      on global-route parasitics, which read the
+                                                                                                    trunk at 1.0 x M6/M7
+D6    40b8d76     ohrid_twc  detailed route   -110.3    -2023   -52.6   \-        194  9,185 +      on G8, nine passes, 60 minutes: 144 faults
+                                                                                                    at the repeaters above slices 0 and 1;
+                                                                                                    extracted with renamed taps
+Y1    40b8d76     ohrid_twc  route repair     \-        \-      \-      \-        649  9,185 +      1,552 nets at D6's faults routed again,
+                                                                                                    one DRT-1231 retry (442 more nets); not
+                                                                                                    kept
+X2    40b8d76     ohrid_twc  swap stage       -78.7     -950    -52.7   \-        194  9,185 +      on D6: 224 cells swapped, no wire changed;
+                                                                                                    setup left at the collector's ends_owed,
+                                                                                                    hold at its lane FIFOs (FF)
+N3    40b8d76     ohrid_twc  finish           -78.7     -950    -52.7   \-        194  9,185 +      X2 filled and streamed; clock 614.7 to
+                                                                                                    718.4 ps at SS (skew 103.7), 365.8 to
+                                                                                                    540.0 ps at FF (174.1)
+W7    072a346     twc_slice  sign-off run     +5.1      0       +4.1    \-        0    6,496        whole run on X1 with the slopes run:
+                                                                                                    SIGNOFF PASS, 28 checks
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
