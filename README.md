@@ -9,26 +9,32 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Routed ohrid_twc (run N2, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
+![Routed ohrid_twc (run N3, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
 
 **Status: the slice is signed off; the top is not.** The slice passes its
-whole sign-off run: `SIGNOFF PASS twc_slice`, 27 checks, setup +5.1 ps and
-hold +4.1 ps (run W5, on the closure E4 and the threshold swaps X1). The top
-is built, routed in detail, finished and streamed to GDS with the slices'
-GDS merged, and its first whole run on a readable netlist (V2) passes 11
-checks (bench, coverage, design, grid, macros, placement, corners, mutants,
-size, lock, goals) and fails or leaves open the rest. Its router leaves 763
-faults, 663 of them in one 40 um corner of the mesh setup region crowded by
-716 hold buffers on scan inputs (run D5); setup is -82.6 ps at SS and hold
--106.1 ps at FF from the axis_tready input, as no closure stage was kept
-(runs N2, V2). Figures of the slice (E4, X1, W5) come from the flow scripts
-of commit `a6ed4aa` and the RTL of `072a346`. Figures of the top's route,
-finish and whole run (D5, N2, V2) come from the flow scripts of commit
-`e18ca20` and the RTL of `40b8d76`. The hierarchy figures (H1) and the CI
-result were added to this README at commit `a18301e`. Each figure names its run; `runs/runs.rst` lists every run. CI (`make
-ci`) passed 10 of 10 steps in 22.7 minutes in a fresh clone of `6908b43`
-with an empty HOME. The hierarchy checks were run on V2 and W5: SLVT share and
-floorplan targets pass; flat timing, clock tree and the IR sum fail.
+whole sign-off run: `SIGNOFF PASS twc_slice`, 28 checks, setup +5.1 ps and
+hold +4.1 ps (run W7, on the closure E4 and the threshold swaps X1, with the
+bench's slopes run of B5). The top was rebuilt from its power grid in this
+pass (runs T16 to N3): scan chains kept per clock net, the clock tree balanced
+on an estimate fitted to extraction, and a stage of threshold swaps after the
+detailed route. Its whole run V3 passes 20 checks, among them gatesim,
+structure and crossings, which V2 left open; sdc and exceptions, which V3
+failed on a pending row and on two exceptions that matched no path, pass in
+a later run of those checks (so_exc) on the present constraints. Open are
+routing (194 router faults, 144 of them among the repeaters above slices 0
+and 1), drc, lvs (48 shorts), slack (setup -78.7 ps at SS, hold -52.7 ps at
+FF), clocks (port skew at FF and TT), electrical (24 pins over the slew limit)
+and ir (VDD 3.48%). The tree is balanced at SS only, and its delay pads shrink
+at FF where the trunk's wire does not, so the far end of the trunk arrives
+126 ps after the mean at FF; that is the cause of the hold and port skew
+misses, and it is not fixed. Figures of the slice (E4, X1, W7) come from the
+flow scripts of commit `a6ed4aa`, the RTL of `072a346` and the bench of
+`982bbf3`. Figures of the top (T16 to N3, V3) come from the flow scripts of
+`5ee8cbe` and the RTL of `40b8d76`; the constraints of the sdc and exceptions
+figures are those of `47e38f8`. Each figure names its run; `runs/runs.rst`
+lists every run, and `runs/t16_top_rebuild.rst` records this pass. CI (`make
+ci`) passed 10 of 10 steps in 25.0 minutes in a fresh clone of `5ee8cbe`
+with an empty HOME.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G5) is runs/ohrid_twc_congestion.png.
@@ -39,11 +45,11 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 
 | target | limit | result | run |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted (slice) | 0 ps | +5.1 ps (sign-off); -4.0 ps after the closure E4, before the threshold swaps | W5, E4, X1 |
-| Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W5, X1 |
-| Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W5 |
-| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -35.4 ps, 3 endpoints | T15 |
-| Setup and hold, top, routed and extracted | 0 ps | setup -82.6 ps at SS (110 endpoints), hold -106.1 ps at FF (327 endpoints, from axis_tready); global route read -19.7 and -2.0 ps | V2, G7 |
+| Setup, func, SS, routed and extracted (slice) | 0 ps | +5.1 ps (sign-off); -4.0 ps after the closure E4, before the threshold swaps | W7, E4, X1 |
+| Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W7, X1 |
+| Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W7 |
+| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -17.9 ps, 2 endpoints | T16 |
+| Setup and hold, top, routed and extracted | 0 ps | setup -78.7 ps at SS (24 endpoints, mesh setup unit to the collector); hold -63.1 ps at SS (axi_rid), -52.7 ps at FF (80 endpoints, axis_tready into the collector), -45.6 ps at TT in shift (scan_en) | V3, X2 |
 | Flat timing across the hierarchy | 0 ps | setup -82.6 ps at SS; hold -26.0 ps SS and -92.6 ps FF in func, -468.2 and -340.2 ps in shift | V2, W5 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
@@ -52,15 +58,15 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | V2 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 11.61% of 346,933 cells (top and six slices, routed) | V2, W5 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 529.0 to 728.8 ps, skew 199.9 ps, at SS on the routed netlists; top part 305.3 to 404.3 ps to the slices' pins (K7 on estimates: 499.3 to 596.9 ps) | V2, W5 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 4.26% (29.8 mV at the north edge); slice passes its own limit | V2, W5 |
-| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 444.5 mW, each slice counted with its own run | W5, V2 |
-| DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 113 shorts in LVS and 13 of 16 DRC items failing at the router's hotspot | W5, V2 |
-| Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W5, E4 |
-| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 61,173 routed | V2, D5 |
-| Bench on RTL, mutants | every run, 26/30 and 14/20 | 10 of 10 runs pass; mutants pass (slice 90%), with 3 survivors at the top | B3, B4, W1 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 614.7 to 718.4 ps, skew 103.7 ps, at SS on extracted wires (finish report); at FF 365.8 to 540.0 ps, skew 174.1 ps; slice pins 376.1 to 398.3 ps at SS (N2: 305.5 to 404.4) | N3 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 3.48% (24.4 mV at the north edge; 4.26% in V2), VSS passes; slice passes its own limit | V3, W7 |
+| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.3 mW, each slice counted with its own run | W7, V3 |
+| DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 48 shorts in LVS and 10 of 13 DRC items failing at the router's faults | W7, V3 |
+| Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W7, E4 |
+| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 55,777 routed | V3, N3 |
+| Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 3 survivors) | B4, B5, W7, V3 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
-| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, N2 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, N3 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -77,47 +83,47 @@ section 17.1). The north band was then raised from 35 to 45 um, so the die is
 Closed: the specification, interface, review table and integration notes in
 `doc/`; the reference model and its throughput study in `model/`; the RTL of
 both levels, frozen at `c7e884d` with one later change at `40b8d76`
-(specification, section 21.1); the top-level testbench with ten passing runs,
-mutants and coverage at both levels, in CI; the sign-off configurations;
-constraints of both modes at both levels; the slice, signed off by its whole
-run W5 (GDS, views one session a corner, closure and threshold swaps); the
-top through detailed route, finish and GDS; scan shift through every chain
-of both routed levels; the project's own scripts for scan shift, four-state
-simulation, flat timing, insertion and skew, SLVT share, utilization and
-channels, and IR of the levels (`checks/`, each seen to fail on a bad input).
-`make signoff` builds both levels to GDS and runs both whole sign-off runs and
-the hierarchy checks; the top is built on the slice views of the clock-tree
-stage up to detailed route, and its finish reads the routed slice's views.
+(specification, section 21.1); the top-level testbench with eleven passing
+runs, mutants and coverage at both levels, in CI; the sign-off configurations,
+with the top's [[allow]] and [[crossing]] entries; constraints of both modes
+at both levels; the slice, signed off by its whole run W7 (GDS, views one
+session a corner, closure and threshold swaps); the top through detailed
+route, threshold swaps, finish and GDS; gate simulation of the top, with the
+slices simulated as their synthesized netlists; scan shift through every
+chain of both routed levels; the project's own scripts for scan shift,
+four-state simulation, flat timing, insertion and skew, SLVT share,
+utilization and channels, and IR of the levels (`checks/`, each seen to fail
+on a bad input). `make signoff` builds both levels to GDS and runs both whole
+sign-off runs and the hierarchy checks; the top is built on the slice views
+of the clock-tree stage up to detailed route, and its swap stage and finish
+read the routed slice's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's routing: 763 router faults after nine passes (D5), nearly all in
-  one corner of the mesh setup region where 716 hold buffers on scan inputs
-  crowd the scan flops; the likely cause is chains that hop between leaf
-  copies of the mesh entries' clock gate, and the next step is to stitch the
-  chains within each copy and place and route again. Sign-off's routing, drc
-  and lvs (113 shorts) fail on them (V2);
-- the top's timing: no closure stage was kept. The finish of D5 on the routed
-  slice views reads -82.6 ps of setup and -106.1 ps of hold (V2); the early
-  slice views had given -19.7 and -2.0 ps. The closure stage (Z1) repaired to
-  -5.0 and +10.0 ps on estimates, stopped on a pin without access point, and
-  after routing the whole top again in five passes read -209.0 ps with 9,221
-  faults, so it was not kept;
-- the top's port skew (107 to 137 ps against 44.4 ps), 63 pins over the slew
-  limit, the top's VDD drop of 4.26% against 2.5% (so the IR sum of the
-  levels cannot run), and clock insertion across the hierarchy on the routed
-  netlists: 529.0 to 728.8 ps with 199.9 ps of skew, the top part reaching
-  slice 5's pin 99 ps after slice 0's;
-- flat timing across the hierarchy: setup -82.6 ps, hold -92.6 ps at FF in
-  func and -468.2 ps in shift;
-- gatesim of the top: the slices are simulated as RTL, and their assertions,
-  gated only by the slice's own synchronous reset register, fire at time 0
-  when registers start at random or at one. The assertions need a qualifier
-  that waits for a reset to be seen; that is an RTL change, not made;
-- the top's structure and crossings entries: 158 constant outputs, one
-  unread input and 145 crossings are not yet listed with their reasons;
-- five surviving mutants in the slice and three at the top (the latter argued
-  in `runs/b4_mutant_survivors.rst` without a formal proof);
+- the top's routing: 194 router faults after nine passes (D6), 144 of them
+  among the fill and pair repeaters above slices 0 and 1. Routing the nets at
+  the faults again left 649 (Y1). Sign-off's routing, drc (10 of 13 items)
+  and lvs (48 shorts) fail on them (V3);
+- the top's timing: setup -78.7 ps at SS and hold -52.7 ps at FF after the
+  swap stage (V3). The tree is balanced at SS with delay cells, which are
+  nearly twice as fast at FF while the trunk's wire is not, so the output
+  collector at the trunk's far end is clocked 126 ps after the mean at FF.
+  That gives the hold misses from axis_tready, the port skew at FF (80.2 ps
+  against 44.4 ps) and TT (52.2 ps), and the setup misses into the collector.
+  A balance that holds at both corners, with pads that scale like the trunk or
+  branches that match without pads, has not been built. The closure stage
+  with hold repair has not run on this top;
+- 24 pins over the slew limit at SS, the top's VDD drop of 3.48% against 2.5%
+  at the north edge (so the IR sum of the levels cannot run), and clock
+  insertion across the hierarchy: 614.7 to 718.4 ps at SS with 103.7 ps of
+  skew against 595 and 100 ps;
+- flat timing across the hierarchy (run H2);
+- two surviving mutants in the slice and three at the top, argued in
+  `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
+  without a formal proof;
+- the slices' RTL assertions, gated only by the slice's reset register, fire
+  when registers start at random; the gate simulation of the top no longer
+  runs them, and the RTL bench starts every run from a reset;
 - the workload's throughput is met only in the sustained window (from
   output row 16 of a band on); over a whole 160-row band, window fill
   included, the slowest slice gives 596;
@@ -127,8 +133,8 @@ Open, each with its figure in `signoff/pending`:
 
     make slice-place          # synthesis, floorplan, power grid, scan, placement of twc_slice
     make slice-cts slice-early-views slice-route slice-closure slice-eco slice-finish slice-views
-    make top-place top-cts top-route top-finish   # ohrid_twc on the early, then the routed slice views
-    make top-finish TOP_FINISH_FROM=7_3_closure    # through the closure stage, not the default (run Z1)
+    make top-place top-cts top-route top-eco top-finish   # ohrid_twc on the early, then the routed slice views
+    make top-route-repair top-closure                     # not in the default path (runs Y1, Z1)
     make signoff              # both levels to GDS, both whole sign-off runs, hierarchy checks
     make check-scan-shift check-four-state check-hierarchy
     make ci                   # the checks that CI runs (also .ci/run)
