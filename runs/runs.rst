@@ -222,6 +222,19 @@ N3    40b8d76     ohrid_twc  finish           -78.7     -950    -52.7   \-      
                                                                                                     540.0 ps at FF (174.1)
 W7    072a346     twc_slice  sign-off run     +5.1      0       +4.1    \-        0    6,496        whole run on X1 with the slopes run:
                                                                                                     SIGNOFF PASS, 28 checks
+V3    40b8d76     ohrid_twc  sign-off run     -78.7     -911    -63.1   \-        194  8,994        whole run on N3: 20 pass; sdc and
+                                                                                                    exceptions failed (pending row, two
+                                                                                                    exceptions matching no path); routing,
+                                                                                                    drc, lvs, slack, clocks, electrical, ir
+                                                                                                    open
+V4    40b8d76     ohrid_twc  sign-off checks  -78.7     -911    -63.1   \-        \-   \-           exceptions and slack on N3 with the shift
+                                                                                                    SDC's hold exceptions by clock pair:
+                                                                                                    exceptions pass
+H2    40b8d76     both       hierarchy        -78.7     \-      -53.5   \-        \-   \-           flat on V3 and W7: SLVT 11.81% and
+                                                                                                    floorplan targets pass; insertion 624.1 to
+                                                                                                    714.5 ps, skew 90.4 ps; IR sum cannot run
+CI6   5ee8cbe     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
+                                                                                                    of 10 steps pass, 25.0 minutes
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
@@ -277,3 +290,12 @@ SRAM clock feeds longer than 120 um and routed the whole slice again after
 its ECO; X1 is the new stage of threshold swaps, which changes no wire. W4
 judged the first version of X1, which had lost the wiring of 94 nets, and is
 not kept. W5 signs the slice off.
+
+Q1 to V4, W7 and H2 are recorded in runs/t16_top_rebuild.rst. The top was
+rebuilt once from its power grid with the scan chains kept per clock net, the
+clock tree balanced on an estimate fitted to extraction, and a swap stage
+after the detailed route. Q2 found that the tap buffers' shared names gave
+the clock nets wrong parasitics from a read-back SPEF, which explains the
+slack of N1 and the closure Z1 against sign-off's. Y1 (route repair) is not
+kept. V4 ran only the exceptions and slack checks, after the shift SDC's hold
+exceptions were rewritten; its slack figures equal V3's.

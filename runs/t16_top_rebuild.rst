@@ -138,6 +138,50 @@ across the hierarchy                614.7 to 718.4 ps (103.7)   365.8 to 540.0 p
 N2 across the hierarchy             529.0 to 728.8 ps (199.9)   293.5 to 557.2 ps (263.7)
 ==================================  ==========================  ==========================
 
+Sign-off (V3, V4) and hierarchy (H2)
+====================================
+
+The whole run V3 on N3 passes 20 checks, gatesim, structure and crossings
+among them:
+
+::
+
+   SIGNOFF FAIL ohrid_twc (not signed off): 20 passed; failed: sdc, exceptions, record;
+     open: routing, ir, drc, lvs, slack, clocks, electrical
+   fail setup/func/SS: -0.078713 ns, u_mesh_setup/active[0]$_DFFE_PP_/QN to
+     u_output_collector/ends_owed[0][2]$_SDFF_PN0_/D; 24 of 26974 endpoints miss
+   fail hold/func/FF: -0.052696 ns, axis_tready to
+     u_output_collector/g_lane[2].u_fifo.count[0]$_SDFF_PN0_/D; 80 of 26836 endpoints miss
+   fail port_skew/func/FF/clk_core: 0.080222 ns (at most 0.0444); 65 of 804 port registers over
+   fail drop/VDD: 3.4809 % (at most 2.5), 24.4 mV at hold15639 (309.069, 323.46)
+   fail shorts: 48 shorts
+
+sdc failed only on its pending row, which V3 showed to be mended. The two
+exceptions that took scan_en's delay against the other clock off hold, written
+with -through the port, matched no path in sign-off's audit; written for the
+clock pair, like the register crossings, they pass in V4, and the slack
+figures stay as in V3. The record failed because runs/signoff.csv held V2's
+figures.
+
+=====================  ===============  ===============
+Figure                 V2 (D5)          V3 (D6, X2)
+=====================  ===============  ===============
+checks passing         11               20
+setup at SS            -82.6 ps         -78.7 ps
+hold                   -468.2 ps        -63.1 ps
+router faults          763              194
+LVS shorts             113              48
+VDD drop               4.26%            3.48%
+port skew              107 to 137 ps    80.2 ps at FF
+pins over slew limit   63               24
+=====================  ===============  ===============
+
+H2 ran the hierarchy checks on V3 and W7: SLVT share 11.81% of 341,537 cells
+and the floorplan targets pass; clock insertion is 624.1 to 714.5 ps at SS
+with 90.4 ps of skew (limit 595 and 100 ps); flat timing reads setup -78.7 ps
+and hold -53.5 ps at SS and -40.1 ps at FF; the IR sum cannot run while the
+top's ir is open.
+
 Checks without layout (A1 to A3, S5)
 ====================================
 
