@@ -8,7 +8,7 @@ Runs Q1 to V3: the Top Rebuilt from Its Power Grid
 =====================================================
 
 Input: the floorplan of run T15, slice views of runs C2 (early) and X1
-(routed), RTL of commit ``40b8d76``, flow scripts of commits ``982bbf3`` and
+(routed), RTL of commit ``40b8d76``, flow scripts of commits ``165f434`` and
 ``5ee8cbe``. The top was placed, clocked and routed again once, from the power
 grid on, with every fix below in the one run. The slice did not change.
 

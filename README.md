@@ -29,7 +29,7 @@ at FF where the trunk's wire does not, so the far end of the trunk arrives
 126 ps after the mean at FF; that is the cause of the hold and port skew
 misses, and it is not fixed. Figures of the slice (E4, X1, W7) come from the
 flow scripts of commit `a6ed4aa`, the RTL of `072a346` and the bench of
-`982bbf3`. Figures of the top (T16 to N3, V3) come from the flow scripts of
+`165f434`. Figures of the top (T16 to N3, V3) come from the flow scripts of
 `5ee8cbe` and the RTL of `40b8d76`; the constraints of the sdc and exceptions
 figures are those of `47e38f8`. Each figure names its run; `runs/runs.rst`
 lists every run, and `runs/t16_top_rebuild.rst` records this pass. The hierarchy checks (H2, on V3 and W7) pass SLVT share and floorplan
