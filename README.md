@@ -104,7 +104,9 @@ Open, each with its figure in `signoff/pending`:
 - the top's routing: 194 router faults after nine passes (D6), 144 of them
   among the fill and pair repeaters above slices 0 and 1. Routing the nets at
   the faults again left 649 (Y1). Sign-off's routing, drc (10 of 13 items)
-  and lvs (48 shorts) fail on them (V3);
+  and lvs (48 shorts) fail on them (V3). drc also finds V6 spacing at 60,127
+  places, in the power grid's M2-to-M7 via stacks, whose V6 arrays take no
+  cut pitch; it was in V2 too (59,037) and is not yet fixed;
 - the top's timing: setup -78.7 ps at SS and hold -52.7 ps at FF after the
   swap stage (V3). The tree is balanced at SS with delay cells, which are
   nearly twice as fast at FF while the trunk's wire is not, so the output
