@@ -205,16 +205,22 @@ proc make_tap {name location input size} {
   return $buffer
 }
 
-# Slice taps stand on the trunk right above each slice clock pin.
+# Slice taps stand on the trunk right above each slice clock pin: an
+# inverter under an inverted trunk wire, a small buffer under an upright one.
+# A BUFx8 tap took 41 ps at SS there (trial K9), most of it its own input
+# stage, and the latest slice pin sets the whole hierarchy's insertion. A
+# slice pin joined to the trunk wire itself got the signal wires' estimate on
+# that trunk wire (trial K10: 2.86 kohm against 0.22), so every pin has a tap.
 set band_start [expr {abs($west_x - [lindex $corners 0 0]) + abs($band_y - $port_y)}]
-set slice_drivers {}
+set slice_heads {}
 foreach iterm $slice_pins slice $slices {
   lassign [centre [$iterm getBBox]] pin_x pin_y
   set distance [expr {$band_start + $pin_x - $west_x}]
-  set name     "clk_slice_[lsearch $slices $slice]"
-  set buffer   [make_tap $name [list $pin_x $band_y] [trunk_net $distance] 8]
+  set input    [trunk_net $distance]
+  set buffer   [make_tap "clk_slice_[lsearch $slices $slice]" [list $pin_x $band_y] $input \
+    [expr {[inverted $input] ? 8 : 2}]]
   $iterm connect [[$buffer findITerm Y] getNet]
-  lappend slice_drivers $buffer
+  lappend slice_heads [$buffer findITerm A]
 }
 
 # Register taps: each clock's sinks at their nearest point, the free-running
@@ -352,8 +358,13 @@ lappend register_taps {*}[tap_registers clk_apb $apb_net [list [list $west_x $ap
 # Branches
 # ------------------------------------------------------------------------------
 
-# The trunk is routed at double width and spacing.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The trunk is routed five times as wide as the layers' minimum, 0.16 um on M6
+# and M7 and 0.12 um on M5, the first widths that the kit's width tables allow:
+# at double width the router gave the trunk single-width M6 pieces between M4
+# and M5 steps, and sign-off's deck marked the double-width pieces that did
+# stand (M6.W.3 and M7.W.3, run V3). In the band it runs in the corridor
+# without rails that the floorplan leaves under it.
+create_ndr -name clock_trunk -width {M5 0.12 M6:M7 0.16} -spacing {M5:M7 0.072}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -488,7 +499,7 @@ proc find_branches {} {
 
 # Pads are delay cells and buffers put right in front of a branch head. Their
 # delays at SS with one pin of load, in ps:
-set pad_delays {HB1xp67_ASAP7_75t_L 28 HB2xp67_ASAP7_75t_L 40 HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 60}
+set pad_delays {BUFx2_ASAP7_75t_L 18 HB1xp67_ASAP7_75t_L 28 HB2xp67_ASAP7_75t_L 40 HB3xp67_ASAP7_75t_L 50 HB4xp67_ASAP7_75t_L 60}
 set pad_count 0
 set pads [dict create]
 
@@ -516,7 +527,11 @@ proc add_pad {head cell} {
   set name clk_pad_$::pad_count
   incr ::pad_count
   set pad [odb::dbInst_create $::block [master $cell] $name]
-  $pad setLocation {*}[lrange [$inst getLocation] 0 1]
+  if {[[$inst getMaster] isBlock]} {
+    $pad setLocation {*}[centre [$head getBBox]]
+  } else {
+    $pad setLocation {*}[lrange [$inst getLocation] 0 1]
+  }
   $pad setPlacementStatus PLACED
   $head disconnect
   [$pad findITerm A] connect $net
@@ -573,6 +588,9 @@ proc shift_head {head delay} {
 # around the same time as the top's. clk_apb is balanced to its own latest
 # branch.
 set tolerance 10
+# The slices' own trees spread their registers over 89 ps at SS, so their
+# pins are held closer, with the buffer pads among the delay cells.
+set slice_tolerance 4
 find_branches
 measure_registers
 set slice_arrival [slice_arrivals slow]
@@ -617,12 +635,16 @@ foreach {pass rounds} {1 6 2 3} {
   set last_state {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set worst 0.0
+    set settled 1
 
     # Slice pins
-    foreach driver $slice_drivers slice $slices {
+    foreach head $slice_heads slice $slices {
       set error [expr {$slice_target - [dict get $slice_arrival [$slice getName]]}]
       set worst [expr {max($worst, abs($error))}]
-      if {abs($error) > $tolerance} { shift_head [$driver findITerm A] $error }
+      if {abs($error) > $slice_tolerance} {
+        shift_head $head $error
+        set settled 0
+      }
     }
 
     # Register branches: a tap first takes the delay that all its branches
@@ -647,7 +669,7 @@ foreach {pass rounds} {1 6 2 3} {
     }
     puts [format "Balance pass %d round %d: worst error %.1f ps before, %d pads" $pass $round $worst $pad_count]
     set pad_state [lsort [dict values $pads]]
-    if {$worst <= $tolerance || ($round > 1 && $pad_state eq $last_state)} break
+    if {($settled && $worst <= $tolerance) || ($round > 1 && $pad_state eq $last_state)} break
     set last_state $pad_state
 
     measure_registers
@@ -691,7 +713,11 @@ write_db $top_dir/6_1_cts_tree.odb
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the tree has now fixed, so the constraints are read again.
+# Repair times the clock wires with the trunk's RC: the branches come out a
+# little early all alike, where the branches' RC would make the trunk's far
+# end late by its whole length.
 set ::clock_tree_built 1
+clock_wire_rc trunk
 read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -722,6 +748,19 @@ check_placement -verbose
 
 # Tree, pads, repair and hold cells join the supplies
 global_connect
+
+# The tap buffers, pads, hubs and trunk inverters bear their nets' names. A
+# module's nets and instances share one name space in Verilog, and a SPEF
+# read back gave such clock nets parasitics that were not theirs (run Q2):
+# the instances take a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "Instances renamed apart from nets of the same name: $renamed"
 write_db $top_dir/6_cts.odb
 puts "repair done after [expr {[clock seconds] - $start}] s"
 
@@ -729,9 +768,10 @@ puts "repair done after [expr {[clock seconds] - $start}] s"
 # Reports
 # ------------------------------------------------------------------------------
 
+clock_report "Clock tree after repair" $clock_file
+clock_wire_rc trunk
 estimate_parasitics -placement
 stage_summary 6_cts
-clock_report "Clock tree after repair" $clock_file
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $top_dir/6_cts_setup_$corner.rpt

@@ -348,6 +348,25 @@ foreach box $channel_boxes {
     }
   }
 }
+
+# Clock trunk corridor
+# The clock trunk runs east along the north band 3 um above the slices
+# (top_cts.tcl). Every rail there takes a via stack up to each M7 strap, every
+# 5.4 um, and the trunk's M6 stepped down to M4 and M5 around each of them: one
+# 120 um trunk net of run N3 had 28 pieces of M6, 80 of M5 and 54 of M4, at
+# single width. Six rows under the trunk hold no cells, so no rail and no
+# stack stands there, and the trunk runs straight and wide on M6.
+set trunk_y       [expr {$slice_height + [um 3]}]
+set corridor_rows 0
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  if {[$rbox yMax] > $trunk_y - [um 0.8] && [$rbox yMin] < $trunk_y + [um 0.8]} {
+    odb::dbRow_destroy $row
+    incr corridor_rows
+  }
+}
+puts "Clock trunk corridor: $corridor_rows rows taken out"
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1 -halo_width_y 1
 foreach box $channel_boxes {

@@ -50,7 +50,9 @@ foreach net {VDD VSS} first {25.0 50.0} {
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The rails' stacks up to M7: pdngen's default V6 arrays stand 34 nm apart
+# where the kit's deck asks 45 nm (V6 spacing at 60,127 places in run V3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default cut arrays between M8 and M9 break the spacing rules of the kit

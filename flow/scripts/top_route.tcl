@@ -14,6 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 top_settings
+clock_wire_rc trunk
 
 # The port budgets' reference register is chosen on wire estimates.
 estimate_parasitics [expr {$route_step eq "global" ? "-placement" : "-global_routing"}]
@@ -109,6 +110,12 @@ if {$route_step eq "global"} {
   write_db $top_dir/7_1_global_route.odb
   estimate_parasitics -global_routing
   stage_summary 7_1_global_route
+
+  # Clock arrivals on the global route's wires, against the tree stage's
+  set slice_insertion(slow) [view_insertion $::env(SLICE_LIB_SLOW)]
+  set slice_insertion(fast) [view_insertion $::env(SLICE_LIB_FAST)]
+  file delete $top_dir/7_1_clock.rpt
+  clock_report "Clock tree on global-route estimates" $top_dir/7_1_clock.rpt -global_routing
   puts "Global route overflow: $overflow gcells"
   foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \

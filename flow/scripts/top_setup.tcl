@@ -56,13 +56,25 @@ proc set_parasitics {} {
 # which came within 25 ps of the extracted arrivals on the same database.
 proc top_settings {} {
   set_parasitics
-  set_wire_rc -clock -h_resistance 1.66e-2 -h_capacitance 1.76e-1 -v_resistance 1.75e-2 -v_capacitance 1.47e-1
+  clock_wire_rc branch
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_placement_padding -global -left 1 -right 1
   foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* *_ASAP7_75t_SL} {
     set_dont_use [get_lib_cells */$pattern]
   }
   set_cmd_units -time ps
+}
+
+# The trunk is routed 0.16 um wide on M6 and M7 (0.12 um on M5) in a corridor
+# without rails, where the layers' resistance is a fifth of that at their
+# width: 2.4 and 2.5 ohm/um, taken 1.2 times for the vias at its pins. The
+# branches keep the estimate above.
+proc clock_wire_rc {kind} {
+  if {$kind eq "trunk"} {
+    set_wire_rc -clock -h_resistance 2.85e-3 -h_capacitance 2.5e-1 -v_resistance 3.0e-3 -v_capacitance 2.1e-1
+  } else {
+    set_wire_rc -clock -h_resistance 1.66e-2 -h_capacitance 1.76e-1 -v_resistance 1.75e-2 -v_capacitance 1.47e-1
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -92,14 +104,19 @@ proc view_insertion {file} {
 # wires are estimated again from placement or global route, or else taken as
 # they stand (extracted).
 proc measure_registers {{estimate -placement}} {
-  global arrival
+  global arrival clock_shift
   array unset arrival
-  if {$estimate ne ""} { estimate_parasitics $estimate }
+  array unset clock_shift
+  if {$estimate eq "-placement" && [trunk_shifts]} {
+    # estimated already, branch RC in place
+  } elseif {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
   dict for {clock pins} [::clock_arrival::latencies twc_slice] {
     dict for {pin corners} $pins {
       set name [[sta::sta_to_db_inst [$pin instance]] getName]
       dict for {corner time} $corners {
-        set arrival($corner,$name) [sta::time_sta_ui $time]
+        set arrival($corner,$name) [expr {[sta::time_sta_ui $time] - [shift_of $corner $name]}]
         set arrival(clock,$name) $clock
       }
     }
@@ -112,9 +129,85 @@ proc slice_arrivals {corner} {
   foreach cell [get_cells -filter "ref_name == twc_slice" *] {
     set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk_core"]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict set result [[sta::sta_to_db_inst $cell] getName] [sta::time_sta_ui [dict get $times clk_core $corner]]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    dict set result $name [expr {[sta::time_sta_ui [dict get $times clk_core $corner]] - [shift_of $corner $name]}]
   }
   return $result
+}
+
+# Trunk shifts
+# On placement estimates every clock wire takes one RC, the branches' own,
+# though the trunk is wide. Each pin that a trunk wire feeds (hubs, slice taps,
+# their pads) is timed with the trunk's RC and with the branches', and every
+# register and slice pin below it is taken earlier by the difference. The
+# branch estimate stays in place. Returns 0 where the database has no trunk.
+proc shift_of {corner name} {
+  if {[info exists ::clock_shift($corner,$name)]} { return $::clock_shift($corner,$name) }
+  return 0.0
+}
+
+proc shift_walk {net sink} {
+  if {$net eq "NULL"} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      shift_walk [[$inst findITerm GCLK] getNet] $sink
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && ![string match clk_trunk_* [$inst getName]]} {
+      shift_walk [[$inst findITerm Y] getNet] $sink
+    } else {
+      dict set ::shift_owner [$inst getName] $sink
+    }
+  }
+}
+
+proc trunk_shifts {} {
+  global clock_shift
+  set block [ord::get_db_block]
+  set sinks {}
+  for {set index 0} {[set net [$block findNet clk_trunk_$index]] ne "NULL"} {incr index} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clk_trunk_* [[$iterm getInst] getName]]} continue
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} { return 0 }
+  set slice_pins [dict create]
+  foreach cell [get_cells -filter "ref_name == twc_slice" *] {
+    dict set slice_pins [[sta::sta_to_db_inst $cell] getName] \
+      [get_pins -of_objects $cell -filter "lib_pin_name == clk_core"]
+  }
+  set ::shift_owner [dict create]
+  set pins {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      dict set ::shift_owner $name $name
+      lappend pins $name [dict get $slice_pins $name]
+    } else {
+      shift_walk [[$inst findITerm Y] getNet] $name
+      lappend pins $name [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  foreach kind {trunk branch} {
+    clock_wire_rc $kind
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach {name pin} $pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      foreach corner {slow fast} {
+        set at($kind,$corner,$name) [sta::time_sta_ui [dict get $times clk_core $corner]]
+      }
+    }
+  }
+  dict for {owner sink} $::shift_owner {
+    foreach corner {slow fast} {
+      set clock_shift($corner,$owner) [expr {$at(branch,$corner,$sink) - $at(trunk,$corner,$sink)}]
+    }
+  }
+  return 1
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
