@@ -52,6 +52,26 @@ if {$route_step eq "global"} {
   # M8 and M9 carry power only.
   set_global_routing_layer_adjustment M2-M7 0.10
 
+  # The trunk's cells stand in the rows beside its corridor, and the global
+  # router put much of the trunk's M6 in the gcells of those rows, where the
+  # detailed router stepped it down to M2 to M5 around the via stacks: of the
+  # 613 um of trunk M6 in the band, 273 um lay in the corridor's gcells (run
+  # G9), and clk_trunk_4 took 37 to 66 ps a stage at SS on extraction (D7).
+  # M6 is mostly taken from the global router in strips beside the corridor:
+  # 459 um then lay in it (G10). Taking M6 there whole put only 304 um in it
+  # (G11), so the strips keep a twentieth.
+  set slice_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "twc_slice"} {
+      set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set die_x2 [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  foreach {y1 y2} {0.0 2.1 4.1 5.4} {
+    set_global_routing_region_adjustment [list 0 [expr {$slice_top / double($dbu) + $y1}] \
+      $die_x2 [expr {$slice_top / double($dbu) + $y2}]] -layer M6 -adjustment 0.95
+  }
+
   # The top's critical nets cross the die. The router gives the tenth of the
   # nets with the least slack the upper layers and weighs each layer's
   # resistance: on the tree of run K5 that took setup at SS from -273.3 to
