@@ -235,6 +235,53 @@ H2    40b8d76     both       hierarchy        -78.7     \-      -53.5   \-      
                                                                                                     714.5 ps, skew 90.4 ps; IR sum cannot run
 CI6   5ee8cbe     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
                                                                                                     of 10 steps pass, 25.0 minutes
+K9    40b8d76     ohrid_twc  clock trial      -173.7    -4688   +7.3    \-        \-   9,096 +      wide trunk on T16's placement (scratch):
+                                                                                                    on estimates SS 510.3 to 610.4 ps, FF
+                                                                                                    306.8 to 410.7 ps; trunk stage 22.5 to
+                                                                                                    35.8 ps at SS
+K10   40b8d76     ohrid_twc  clock trial      \-        \-      \-      \-        \-   \-           slice pins on the trunk wire without a
+                                                                                                    tap: that wire's estimate 2.86 kohm;
+                                                                                                    stopped
+Q4    40b8d76     ohrid_twc  probe            \-        \-      \-      \-        \-   \-           K9 after a global route: the router's
+                                                                                                    estimate takes the trunk's width (slice 5
+                                                                                                    pin 13.7 ps before the tree's estimate)
+T17   40b8d76     ohrid_twc  placement        -16.9     -31     \-      \-        \-   \-           seven rows taken out under the trunk's
+                                                                                                    path along the north band
+K11   40b8d76     ohrid_twc  clock tree       -141.2    -3222   -1.0    \-        \-   9,092 +      wide trunk timed with its own RC: on
+                                                                                                    estimates SS 507.6 to 612.5 ps, FF 309.0
+                                                                                                    to 410.0 ps (skew 100.9, K8: 190.6); 1,418
+                                                                                                    hold cells
+G9    40b8d76     ohrid_twc  global route     -50.9     -1479   +0.3    0         \-   9,103 +      hold at FF from G8's -80.6 ps; 273 of 613
+                                                                                                    um of the trunk's M6 guides in the
+                                                                                                    corridor's gcells
+D7    40b8d76     ohrid_twc  detailed route   -43.4     -1092   +0.3    \-        57   9,103 +      nine passes, 57 faults (D6: 194); the
+                                                                                                    route stage's extraction on early slice
+                                                                                                    views
+X3    40b8d76     ohrid_twc  swap stage       -100.8    -759    -96.0   \-        57   9,103 +      on routed slice views: from -189.3 and
+                                                                                                    -100.7 ps, 730 swaps; hold at the
+                                                                                                    collector (FF)
+N4    40b8d76     ohrid_twc  finish           -100.8    -759    -96.0   \-        57   9,103 +      X3 filled and streamed; extracted clock SS
+                                                                                                    533.3 to 725.8 ps (skew 192.5), FF 296.3
+                                                                                                    to 555.7 ps: the trunk left its corridor
+                                                                                                    in part
+G10   40b8d76     ohrid_twc  global route     -50.8     -1481   +0.4    0         \-   9,103 +      M6 taken at 95% beside the corridor: 459
+                                                                                                    um of trunk M6 in it; detailed route
+                                                                                                    stopped for G11
+G11   40b8d76     ohrid_twc  global route     -50.7     -1417   +0.5    0         \-   9,103 +      M6 taken whole beside the corridor: 304 um
+                                                                                                    in it; stopped, not kept
+V5    40b8d76     ohrid_twc  sign-off run     -100.8    \-      -96.9   \-        57   8,914        whole run on N4, --record: 22 pass; drc
+                                                                                                    one rule (2 markers), lvs 2 shorts, 5 slew
+                                                                                                    pins; slack, clocks (port skew 137.7 ps at
+                                                                                                    FF), ir (VDD 4.74%) open
+G12   40b8d76     ohrid_twc  global route     -50.8     -1481   +0.4    0         \-   9,103 +      G10's setting again (commit 0d1c4c7): 436
+                                                                                                    of 613 um of trunk M6 in the corridor
+D8    40b8d76     ohrid_twc  detailed route   -42.0     -1056   +0.4    \-        85   9,103 +      nine passes; trunk wires 4 and 5 one wide
+                                                                                                    M6 piece each
+X4    40b8d76     ohrid_twc  swap stage       -97.4     -392    -97.8   \-        85   9,103 +      525 swaps from -109.0 and -102.8 ps
+N5    40b8d76     ohrid_twc  finish           -97.4     -392    -97.8   \-        85   9,103 +      extracted clock SS 533.9 to 715.4 ps (skew
+                                                                                                    181.5), FF 297.1 to 545.8 ps (248.7)
+CI7   9556976     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
+                                                                                                    of 10 steps pass, 23.0 minutes
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
@@ -299,3 +346,12 @@ the clock nets wrong parasitics from a read-back SPEF, which explains the
 slack of N1 and the closure Z1 against sign-off's. Y1 (route repair) is not
 kept. V4 ran only the exceptions and slack checks, after the shift SDC's hold
 exceptions were rewritten; its slack figures equal V3's.
+
+K9 to V5 and G12 to N5 are recorded in runs/k11_top_trunk.rst. The top was
+built again from its floorplan with a clock trunk five times the minimum
+width in a corridor of the north band without rails, timed with its own
+wire RC, and with the grid's M2-to-M7 stacks at a 78 nm cut pitch. K9, K10
+and Q4 are trials on T16's placement in a scratch folder. G10 and G11 were
+stopped in their detailed routes; G12 is G10's setting run again from the
+committed script. The flow scripts of T17 to N4 are those of commit
+9556976, of G12 to N5 those of 0d1c4c7.

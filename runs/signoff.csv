@@ -4,19 +4,19 @@ ohrid_twc,bench_cycles,26599
 ohrid_twc,bench_pairs_per_kcycle,619
 ohrid_twc,bench_workload_end_ns,23906
 ohrid_twc,bench_workload_start_ns,286
-ohrid_twc,cell_area_um2,8993.82
+ohrid_twc,cell_area_um2,8914.39
 ohrid_twc,core_area_um2,205849
 ohrid_twc,die_area_um2,206193
-ohrid_twc,excepted_endpoints,13300
+ohrid_twc,excepted_endpoints,13286
 ohrid_twc,exceptions,19
-ohrid_twc,hold_slack_ns,-0.063092
+ohrid_twc,hold_slack_ns,-0.096925
 ohrid_twc,max_delays_ns,0.888
 ohrid_twc,period_ns,0.888
-ohrid_twc,power_mw,443.325
-ohrid_twc,setup_slack_ns,-0.078713
+ohrid_twc,power_mw,443.053
+ohrid_twc,setup_slack_ns,-0.100781
 ohrid_twc,synth_cells,38987
-ohrid_twc,timed_endpoints,67623
-ohrid_twc,wire_length_um,868806
+ohrid_twc,timed_endpoints,67581
+ohrid_twc,wire_length_um,841548
 twc_slice,bench_band_pairs_per_kcycle,596
 twc_slice,bench_cycles,26599
 twc_slice,bench_pairs_per_kcycle,619

@@ -9,36 +9,38 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Routed ohrid_twc (run N3, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
+![Routed ohrid_twc (run N5, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
 
 **Status: the slice is signed off; the top is not.** The slice passes its
 whole sign-off run: `SIGNOFF PASS twc_slice`, 28 checks, setup +5.1 ps and
 hold +4.1 ps (run W7, on the closure E4 and the threshold swaps X1, with the
-bench's slopes run of B5). The top was rebuilt from its power grid in this
-pass (runs T16 to N3): scan chains kept per clock net, the clock tree balanced
-on an estimate fitted to extraction, and a stage of threshold swaps after the
-detailed route. Its whole run V3 passes 20 checks, among them gatesim,
-structure and crossings, which V2 left open; sdc and exceptions, which V3
-failed on a pending row and on two exceptions that matched no path, pass in
-a later run of those checks (so_exc) on the present constraints. Open are
-routing (194 router faults, 144 of them among the repeaters above slices 0
-and 1), drc, lvs (48 shorts), slack (setup -78.7 ps at SS, hold -52.7 ps at
-FF), clocks (port skew at FF and TT), electrical (24 pins over the slew limit)
-and ir (VDD 3.48%). The tree is balanced at SS only, and its delay pads shrink
-at FF where the trunk's wire does not, so the far end of the trunk arrives
-126 ps after the mean at FF; that is the cause of the hold and port skew
-misses, and it is not fixed. Figures of the slice (E4, X1, W7) come from the
+bench's slopes run of B5). The top was built again from its floorplan in this
+pass (runs T17 to N5) with a clock trunk 0.16 um wide on M6 and M7, routed in
+a corridor of the north band without rails and timed with its own wire RC,
+and with the power grid's M2-to-M7 via stacks at a 78 nm cut pitch. Its whole
+run V5 (on N4) passes 22 checks. The grid's 60,127 V6 spacing markers of V3
+are gone: drc fails one rule at two markers by the AXI pins, lvs finds 2
+shorts (V3: 48), and 5 pins are over the slew limit (V3: 24). Open are
+routing (57 router faults), drc, lvs, slack (setup -100.8 ps at SS, hold
+-96.9 ps at FF), clocks (port skew 137.7 ps at FF against 44.4 ps),
+electrical and ir (VDD 4.74%, V3: 3.48%). The trunk runs in its corridor
+only in part, and where it leaves it, it steps down to M2 to M5 around the
+grid's via stacks and comes out slower than the tree stage assumed; the
+tree, balanced for a wide trunk throughout, then spreads the top's registers
+over 192.5 ps at SS on extraction (N4; N3: 103.7 ps). The global route now
+keeps most of the trunk in the corridor (G12: 436 of 613 um, G9: 273), and
+N5 spreads them over 181.5 ps; its whole run V6 is recorded in
+`runs/k11_top_trunk.rst`. Figures of the slice (E4, X1, W7) come from the
 flow scripts of commit `a6ed4aa`, the RTL of `072a346` and the bench of
-`165f434`. Figures of the top (T16 to N3, V3) come from the flow scripts of
-`5ee8cbe` and the RTL of `40b8d76`; the constraints of the sdc and exceptions
-figures are those of `47e38f8`. Each figure names its run; `runs/runs.rst`
-lists every run, and `runs/t16_top_rebuild.rst` records this pass. The hierarchy checks (H2, on V3 and W7) pass SLVT share and floorplan
-targets; flat timing and clock insertion fail, and the IR sum cannot run
-while the top's ir is open. CI (`make ci`) passed 10 of 10 steps in 25.0
-minutes in a fresh clone of `5ee8cbe` with an empty HOME.
+`165f434`. Figures of the top come from the RTL of `40b8d76` and the flow
+scripts of `9556976` (T17 to N4, V5) and `0d1c4c7` (G12 to N5). Each figure
+names its run; `runs/runs.rst` lists every run, and `runs/k11_top_trunk.rst`
+records this pass. The hierarchy checks H3 (on V5 and W7) are recorded
+below. CI (`make ci`) passed 10 of 10 steps in 23.0 minutes in a fresh clone
+of `9556976` with an empty HOME.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
-route congestion (run G5) is runs/ohrid_twc_congestion.png.
+route congestion (run G12) is runs/ohrid_twc_congestion.png.
 
 ![Routed twc_slice (run X1, 92.0 x 278.6 um): eight SRAMs in two columns, the crossbar, merge unit and filters in the central channel](runs/twc_slice_route.png)
 
@@ -49,8 +51,8 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Setup, func, SS, routed and extracted (slice) | 0 ps | +5.1 ps (sign-off); -4.0 ps after the closure E4, before the threshold swaps | W7, E4, X1 |
 | Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W7, X1 |
 | Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W7 |
-| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -17.9 ps, 2 endpoints | T16 |
-| Setup and hold, top, routed and extracted | 0 ps | setup -78.7 ps at SS (24 endpoints, mesh setup unit to the collector); hold -63.1 ps at SS (axi_rid), -52.7 ps at FF (80 endpoints, axis_tready into the collector), -45.6 ps at TT in shift (scan_en) | V3, X2 |
+| Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -16.9 ps, 3 endpoints | T17 |
+| Setup and hold, top, routed and extracted | 0 ps | setup -100.8 ps at SS (12 endpoints, mesh setup unit); hold -96.9 ps at FF (275 endpoints, axis_tready into the collector's lane FIFOs), -11.7 ps at SS; V3 on N3: -78.7 and -52.7 ps | V5, X3 |
 | Flat timing across the hierarchy | 0 ps | setup -78.7 ps at SS; hold -53.5 ps at SS and -40.1 ps at FF, in func and in shift | H2 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
@@ -60,14 +62,14 @@ route congestion (run G5) is runs/ohrid_twc_congestion.png.
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 11.81% of 341,537 cells (top and six slices, routed) | H2 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 624.1 to 714.5 ps, skew 90.4 ps, at SS over every register and SRAM clock pin (check_clock_tree; V2: 529.0 to 728.8 ps, skew 199.9 ps); at FF the finish reads 365.8 to 540.0 ps | H2, N3 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 3.48% (24.4 mV at the north edge; 4.26% in V2), VSS passes; slice passes its own limit | V3, W7 |
-| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.3 mW, each slice counted with its own run | W7, V3 |
-| DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 48 shorts in LVS and 10 of 13 DRC items failing at the router's faults | W7, V3 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 4.74% (33.2 mV at the north edge; 3.48% in V3), VSS passes; slice passes its own limit | V5, W7 |
+| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.1 mW, each slice counted with its own run | W7, V5 |
+| DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 2 shorts in LVS, one DRC rule failing (M5.S.2, 2 markers at the north edge) | W7, V5 |
 | Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W7, E4 |
-| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 55,777 routed | V3, N3 |
+| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 54,781 routed | V5, N5 |
 | Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 3 survivors) | B4, B5, W7, V3 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
-| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, N3 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, N5 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -101,29 +103,25 @@ read the routed slice's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's routing: 194 router faults after nine passes (D6), 144 of them
-  among the fill and pair repeaters above slices 0 and 1. Routing the nets at
-  the faults again left 649 (Y1). Sign-off's routing, drc (10 of 13 items)
-  and lvs (48 shorts) fail on them (V3). drc also finds V6 spacing at 60,127
-  places, in the power grid's M2-to-M7 via stacks, whose V6 arrays take no
-  cut pitch; it was in V2 too (59,037) and is not yet fixed;
-- the top's timing: setup -78.7 ps at SS and hold -52.7 ps at FF after the
-  swap stage (V3). The tree is balanced at SS with delay cells, which are
-  nearly twice as fast at FF while the trunk's wire is not, so the output
-  collector at the trunk's far end is clocked 126 ps after the mean at FF.
-  That gives the hold misses from axis_tready, the port skew at FF (80.2 ps
-  against 44.4 ps) and TT (52.2 ps), and the setup misses into the collector.
-  A balance that holds at both corners, with pads that scale like the trunk or
-  branches that match without pads, has not been built. The closure stage
-  with hold repair has not run on this top;
-- 24 pins over the slew limit at SS, the top's VDD drop of 3.48% against 2.5%
-  at the north edge (so the IR sum of the levels cannot run), and clock
-  insertion across the hierarchy: 624.1 to 714.5 ps at SS against 595 ps,
-  with the skew of 90.4 ps now within its 100 ps (H2). The trunk's routed
-  wire is 1.4 times slower than plain M6 and M7, and the slices' pins are
-  reached at 376 to 398 ps;
-- flat timing across the hierarchy: setup -78.7 ps, hold -53.5 ps at SS and
-  -40.1 ps at FF (H2); SLVT share (11.81%) and floorplan targets pass;
+- the top's routing: 57 router faults after nine passes on N4 (D7; D6: 194),
+  85 on N5 (D8). Sign-off's routing (25 M3 shorts to the rails, pin spacing
+  at the north edge), drc (M5.S.2, 2 markers) and lvs (2 shorts) fail on them
+  (V5). The grid's V6 spacing of V3 is fixed by the 78 nm cut pitch;
+- the top's timing: setup -100.8 ps at SS and hold -96.9 ps at FF after the
+  swap stage (V5). The clock trunk is now five times the minimum width in a
+  corridor without rails, and the tree is balanced for it. Where the trunk
+  leaves its corridor (on N5, wires 4 and 5 run clean in it; wire 3 steps
+  down within it, and 6 and 7 run beside it) it steps down around the grid's via stacks and comes out slower than
+  assumed, so the registers at its far end, the output collector among
+  them, are clocked late: hold from axis_tready, port skew (91.7 ps at SS,
+  137.7 ps at FF, against 44.4 ps) and skew across the hierarchy follow.
+  The global router cannot be held to the corridor by region adjustments
+  alone (G10, G11); the trunk's cells stand in the rows beside it. The
+  closure stage with hold repair has not run on this top;
+- 5 pins over the slew limit at SS, and the top's VDD drop of 4.74% against
+  2.5% at the north edge (V3: 3.48%; the stacks now have fewer cuts, and the
+  cause of the rise was not traced), so the IR sum of the levels cannot run;
+- clock insertion and skew and flat timing across the hierarchy (H3, below);
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
