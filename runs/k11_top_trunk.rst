@@ -217,3 +217,19 @@ lvs, slack, clocks, electrical``. Against V3 (on N3):
   or the corridor's missing rails make the difference was not traced.
 
 --record wrote V5's figures to runs/signoff.csv.
+
+Hierarchy checks (H3)
+=====================
+
+``make check-hierarchy`` on V5 and W7 (HIER_TOP_RUN=build/signoff_top_v5):
+
+- flat timing fails: setup -100.8 ps at SS in func, hold -11.7 ps at SS and
+  -80.7 ps at FF in func and shift;
+- clock tree fails: clk_core over 42,819 sinks at SS from 533.3 to 725.8 ps,
+  skew 192.5 ps (H2: 624.1 to 714.5 ps, 90.4 ps). The top part to the slices'
+  clock entries is 334.8 to 399.0 ps; the slices add 247.5 to 319.4 ps. The
+  insertion's low end moved below the limit, its high end did not, and the
+  skew doubled;
+- SLVT share passes: 11.83% of 340,618 cells;
+- floorplan targets pass: slice utilization 48.6%, channels 9.936 um;
+- the IR sum cannot run: V5 leaves the top's ir open.

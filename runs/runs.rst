@@ -273,6 +273,9 @@ V5    40b8d76     ohrid_twc  sign-off run     -100.8    \-      -96.9   \-      
                                                                                                     one rule (2 markers), lvs 2 shorts, 5 slew
                                                                                                     pins; slack, clocks (port skew 137.7 ps at
                                                                                                     FF), ir (VDD 4.74%) open
+H3    40b8d76     both       hierarchy        -100.8    \-      -80.7   \-        \-   \-           flat on V5 and W7: SLVT 11.83% and
+                                                                                                    floorplan targets pass; insertion 533.3 to
+                                                                                                    725.8 ps, skew 192.5 ps; IR sum cannot run
 G12   40b8d76     ohrid_twc  global route     -50.8     -1481   +0.4    0         \-   9,103 +      G10's setting again (commit 0d1c4c7): 436
                                                                                                     of 613 um of trunk M6 in the corridor
 D8    40b8d76     ohrid_twc  detailed route   -42.0     -1056   +0.4    \-        85   9,103 +      nine passes; trunk wires 4 and 5 one wide
@@ -347,7 +350,7 @@ slack of N1 and the closure Z1 against sign-off's. Y1 (route repair) is not
 kept. V4 ran only the exceptions and slack checks, after the shift SDC's hold
 exceptions were rewritten; its slack figures equal V3's.
 
-K9 to V5 and G12 to N5 are recorded in runs/k11_top_trunk.rst. The top was
+K9 to V5, H3 and G12 to N5 are recorded in runs/k11_top_trunk.rst. The top was
 built again from its floorplan with a clock trunk five times the minimum
 width in a corridor of the north band without rails, timed with its own
 wire RC, and with the grid's M2-to-M7 stacks at a 78 nm cut pitch. K9, K10

@@ -35,8 +35,9 @@ flow scripts of commit `a6ed4aa`, the RTL of `072a346` and the bench of
 `165f434`. Figures of the top come from the RTL of `40b8d76` and the flow
 scripts of `9556976` (T17 to N4, V5) and `0d1c4c7` (G12 to N5). Each figure
 names its run; `runs/runs.rst` lists every run, and `runs/k11_top_trunk.rst`
-records this pass. The hierarchy checks H3 (on V5 and W7) are recorded
-below. CI (`make ci`) passed 10 of 10 steps in 23.0 minutes in a fresh clone
+records this pass. The hierarchy checks H3 (on V5 and W7) pass SLVT share
+and floorplan targets; flat timing and clock insertion and skew fail, and the
+IR sum cannot run while the top's ir is open. CI (`make ci`) passed 10 of 10 steps in 23.0 minutes in a fresh clone
 of `9556976` with an empty HOME.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
@@ -53,15 +54,15 @@ route congestion (run G12) is runs/ohrid_twc_congestion.png.
 | Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W7 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -16.9 ps, 3 endpoints | T17 |
 | Setup and hold, top, routed and extracted | 0 ps | setup -100.8 ps at SS (12 endpoints, mesh setup unit); hold -96.9 ps at FF (275 endpoints, axis_tready into the collector's lane FIFOs), -11.7 ps at SS; V3 on N3: -78.7 and -52.7 ps | V5, X3 |
-| Flat timing across the hierarchy | 0 ps | setup -78.7 ps at SS; hold -53.5 ps at SS and -40.1 ps at FF, in func and in shift | H2 |
+| Flat timing across the hierarchy | 0 ps | setup -100.8 ps at SS; hold -11.7 ps at SS and -80.7 ps at FF, in func and in shift | H3 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 48.6% routed (floorplan_targets) | H2 |
-| Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | H2 |
+| Slice utilization | 47% | 48.6% routed (floorplan_targets) | H3 |
+| Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | H3 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
-| SLVT share of cells | 28% | 11.81% of 341,537 cells (top and six slices, routed) | H2 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 624.1 to 714.5 ps, skew 90.4 ps, at SS over every register and SRAM clock pin (check_clock_tree; V2: 529.0 to 728.8 ps, skew 199.9 ps); at FF the finish reads 365.8 to 540.0 ps | H2, N3 |
+| SLVT share of cells | 28% | 11.83% of 340,618 cells (top and six slices, routed) | H3 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 533.3 to 725.8 ps, skew 192.5 ps, at SS over every register and SRAM clock pin (check_clock_tree on V5; H2 on V3: 624.1 to 714.5 ps, skew 90.4 ps); slice pins at 334.8 to 399.0 ps; on N5 the finish reads 533.9 to 715.4 ps | H3, N5 |
 | Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 4.74% (33.2 mV at the north edge; 3.48% in V3), VSS passes; slice passes its own limit | V5, W7 |
 | Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.1 mW, each slice counted with its own run | W7, V5 |
 | DRC, LVS and equivalence | clean | slice: pass; top: equivalence and RTL pass, 2 shorts in LVS, one DRC rule failing (M5.S.2, 2 markers at the north edge) | W7, V5 |
