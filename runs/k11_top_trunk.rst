@@ -4,7 +4,7 @@
    ----------------------------------------------------------------------------
 
 =================================================================
-Runs K9 to V5: a Wide Clock Trunk in a Corridor of the North Band
+Runs K9 to V6: a Wide Clock Trunk in a Corridor of the North Band
 =================================================================
 
 Input: the synthesized top of run T16 (RTL of commit ``40b8d76``), slice views
@@ -233,3 +233,35 @@ Hierarchy checks (H3)
 - SLVT share passes: 11.83% of 340,618 cells;
 - floorplan targets pass: slice utilization 48.6%, channels 9.936 um;
 - the IR sum cannot run: V5 leaves the top's ir open.
+
+Sign-off of N5 (V6)
+===================
+
+Whole run, ``signoff run signoff/ohrid_twc.toml -j 8 --record``, on N5, the
+build's present state: ``SIGNOFF OPEN ohrid_twc (not signed off): 22 passed;
+open: routing, ir, drc, lvs, slack, clocks, electrical``. Against V5:
+
+- routing: D8's faults lie mostly at one spot of the mesh setup region near
+  (202.7, 316) um; sign-off counts 28 shorts. drc fails six rules there and
+  at the north edge (V5: one), lvs finds 9 shorts (V5: 2);
+- electrical: 25 pins over the slew limit at SS, worst wire14847/A at 1,465
+  ps (V5: 5);
+- slack: setup -97.4 ps at SS, hold -97.8 ps at FF (202 endpoints); hold at
+  SS in func passes, in shift it is -31.2 ps (scan_en);
+- clocks: port skew 85.3 ps at SS, 108.9 ps at TT and 127.0 ps at FF;
+- ir: VDD 4.76%.
+
+N5 mends part of the clock (skew 181.5 ps at SS on extraction against N4's
+192.5 ps) and loses part of the routing. Neither is signed off. --record
+wrote V6's figures to runs/signoff.csv. The hierarchy checks were not run on
+V6; H3 judges V5.
+
+Next
+====
+
+- Put the trunk's cells on the trunk's line inside the corridor, or give the
+  trunk's M6 its guides by hand, so that every trunk wire runs wide and
+  straight; then balance at both corners and rebuild from the tree.
+- The mesh setup hotspot of D8 and the north-edge pin spacing by the AXI
+  pins.
+- The VDD drop's rise from 3.48% to 4.76% has not been traced.

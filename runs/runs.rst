@@ -283,6 +283,10 @@ D8    40b8d76     ohrid_twc  detailed route   -42.0     -1056   +0.4    \-      
 X4    40b8d76     ohrid_twc  swap stage       -97.4     -392    -97.8   \-        85   9,103 +      525 swaps from -109.0 and -102.8 ps
 N5    40b8d76     ohrid_twc  finish           -97.4     -392    -97.8   \-        85   9,103 +      extracted clock SS 533.9 to 715.4 ps (skew
                                                                                                     181.5), FF 297.1 to 545.8 ps (248.7)
+V6    40b8d76     ohrid_twc  sign-off run     -97.4     \-      -97.8   \-        85   8,914        whole run on N5, --record: 22 pass; drc 6
+                                                                                                    rules and lvs 9 shorts at the router's
+                                                                                                    faults, 25 slew pins; port skew 127.0 ps
+                                                                                                    at FF; ir VDD 4.76%
 CI7   9556976     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
                                                                                                     of 10 steps pass, 23.0 minutes
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
@@ -350,7 +354,7 @@ slack of N1 and the closure Z1 against sign-off's. Y1 (route repair) is not
 kept. V4 ran only the exceptions and slack checks, after the shift SDC's hold
 exceptions were rewritten; its slack figures equal V3's.
 
-K9 to V5, H3 and G12 to N5 are recorded in runs/k11_top_trunk.rst. The top was
+K9 to V5, H3 and G12 to V6 are recorded in runs/k11_top_trunk.rst. The top was
 built again from its floorplan with a clock trunk five times the minimum
 width in a corridor of the north band without rails, timed with its own
 wire RC, and with the grid's M2-to-M7 stacks at a 78 nm cut pitch. K9, K10

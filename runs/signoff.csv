@@ -9,14 +9,14 @@ ohrid_twc,core_area_um2,205849
 ohrid_twc,die_area_um2,206193
 ohrid_twc,excepted_endpoints,13286
 ohrid_twc,exceptions,19
-ohrid_twc,hold_slack_ns,-0.096925
+ohrid_twc,hold_slack_ns,-0.097779
 ohrid_twc,max_delays_ns,0.888
 ohrid_twc,period_ns,0.888
-ohrid_twc,power_mw,443.053
-ohrid_twc,setup_slack_ns,-0.100781
+ohrid_twc,power_mw,443.03
+ohrid_twc,setup_slack_ns,-0.097446
 ohrid_twc,synth_cells,38987
 ohrid_twc,timed_endpoints,67581
-ohrid_twc,wire_length_um,841548
+ohrid_twc,wire_length_um,849656
 twc_slice,bench_band_pairs_per_kcycle,596
 twc_slice,bench_cycles,26599
 twc_slice,bench_pairs_per_kcycle,619
