@@ -289,6 +289,8 @@ V6    40b8d76     ohrid_twc  sign-off run     -97.4     \-      -97.8   \-      
                                                                                                     at FF; ir VDD 4.76%
 CI7   9556976     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
                                                                                                     of 10 steps pass, 23.0 minutes
+CI8   44d1601     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
+                                                                                                    of 10 steps pass, 18.6 minutes
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own

@@ -39,9 +39,7 @@ V6); `runs/signoff.csv` holds V6's figures. Each figure names its run;
 pass. The hierarchy checks H3 (on V5 and W7) pass SLVT share and floorplan
 targets; flat timing and clock insertion and skew fail, and the IR sum
 cannot run while the top's ir is open. CI (`make ci`) passed 10 of 10 steps
-in 23.0 minutes in a fresh clone of `9556976` with an empty HOME; the later
-commits change the top's global route, which CI does not run, and the
-records.
+in 18.6 minutes in a fresh clone of `44d1601` with an empty HOME (CI8).
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G12) is runs/ohrid_twc_congestion.png.
