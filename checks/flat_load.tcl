@@ -26,7 +26,8 @@ proc need_file {path what} {
 
 set top_netlist   [need_file $top_run/layout/final.v "top netlist"]
 set slice_netlist [need_file $slice_run/layout/final.v "slice netlist"]
-set top_spef      [need_file $top_run/parasitics/$flat_corner.spef "top $flat_corner parasitics"]
+set top_parasitics [expr {[info exists ::env(HIER_TOP_PARASITICS)] ? $::env(HIER_TOP_PARASITICS) : "$top_run/parasitics"}]
+set top_spef      [need_file $top_parasitics/$flat_corner.spef "top $flat_corner parasitics"]
 set slice_spef    [need_file $slice_run/parasitics/$flat_corner.spef "slice $flat_corner parasitics"]
 set mode_sdc      [need_file $repo_root/constraints/ohrid_twc_$flat_mode.sdc "$flat_mode constraints"]
 

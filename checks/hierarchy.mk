@@ -30,14 +30,16 @@ IR_TOTAL_PCT              ?= 3
 IR_TOP_PCT                ?= 2.5
 IR_SLICE_PCT              ?= 0.5
 
+HIER_TOP_PARASITICS ?= $(HIER_TOP_RUN)/parasitics
+
 HIER_ENV = REPO_ROOT=$(REPO_ROOT) FLOW_HOME=$(FLOW_HOME) STA=$(STA) HIER_THREADS=$(HIER_THREADS) \
            HIER_TOP_RUN=$(abspath $(HIER_TOP_RUN)) HIER_SLICE_RUN=$(abspath $(HIER_SLICE_RUN)) \
-           HIER_WORK=$(abspath $(HIER_WORK))
+           HIER_WORK=$(abspath $(HIER_WORK)) HIER_TOP_PARASITICS=$(abspath $(HIER_TOP_PARASITICS))
 HIER_RUNS = --top-run $(HIER_TOP_RUN) --slice-run $(HIER_SLICE_RUN)
 
 HIERARCHY_CHECKS := check-flat-timing check-clock-tree check-slvt-share check-floorplan-targets check-ir-levels
 
-.PHONY: check-hierarchy check-hierarchy-negative $(HIERARCHY_CHECKS)
+.PHONY: check-hierarchy check-hierarchy-negative check-trunk-width $(HIERARCHY_CHECKS)
 
 # Every check runs and prints its verdict, and any failure fails the whole.
 check-hierarchy:
@@ -81,6 +83,27 @@ check-floorplan-targets:
 check-ir-levels:
 	@$(PYTHON) $(HIER_CHECKS)/ir_levels.py $(HIER_RUNS) --total-pct $(IR_TOTAL_PCT) --top-pct $(IR_TOP_PCT) --slice-pct $(IR_SLICE_PCT)
 
+# Clock tree and flat timing on the top's parasitics with the trunk's
+# resistance scaled by its width. Signoff's extraction rules carry one width a
+# layer and give the 0.16 um trunk the resistance of a minimum-width wire, so
+# these stand in for its clock and hold figures until that is mended.
+TRUNK_WIDTH_DIR ?= $(HIER_WORK)/trunk_width
+check-trunk-width:
+	@mkdir -p $(TRUNK_WIDTH_DIR)/parasitics
+	@for corner in SS FF; do \
+	  $(OPENROAD) -python -no_init -no_splash $(REPO_ROOT)/flow/scripts/spef_trunk_width.py \
+	    $(HIER_TOP_RUN)/layout/final.odb $(HIER_TOP_RUN)/parasitics/$$corner.spef \
+	    $(TRUNK_WIDTH_DIR)/parasitics/$$corner.spef > $(TRUNK_WIDTH_DIR)/$$corner.log 2>&1 && \
+	  grep -q 'nets rebuilt' $(TRUNK_WIDTH_DIR)/$$corner.log || \
+	  { tail -3 $(TRUNK_WIDTH_DIR)/$$corner.log; echo "trunk_width: FAIL no parasitics at $$corner"; exit 1; }; \
+	done
+	@failed=""; \
+	for check in check-clock-tree check-flat-timing; do \
+	  $(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $$check HIER_WORK=$(TRUNK_WIDTH_DIR) \
+	    HIER_TOP_PARASITICS=$(TRUNK_WIDTH_DIR)/parasitics || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "trunk width checks failed:$$failed"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Negative cases
 # ------------------------------------------------------------------------------
@@ -106,3 +129,4 @@ check-hierarchy-negative:
 	$(call hier_negative,check-slvt-share,SLVT_LIMIT_PCT=0,^slvt_share: FAIL .*at most 0%)
 	$(call hier_negative,check-floorplan-targets,CHANNEL_LIMIT_UM=0,^floorplan_targets: FAIL .*channel of)
 	$(call hier_negative,check-ir-levels,IR_TOTAL_PCT=0,^ir_levels: FAIL .*sum)
+	$(call hier_negative,check-trunk-width,HIER_TOP_RUN=$(HIER_ABSENT),^trunk_width: FAIL no parasitics)
