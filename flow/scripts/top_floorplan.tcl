@@ -367,6 +367,19 @@ foreach row [$block getRows] {
 }
 puts "Clock trunk corridor: $corridor_rows rows taken out"
 
+# North edge
+# The top row's upper rail ran 0.11 um below the M5 AXI pins, and its via
+# stack under each M7 strap broke M5 spacing to the pins beside it (M5.S.2,
+# run V6). The rows within 0.8 um of the north edge hold no cells.
+set edge_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $die_height - [um 0.8]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "North edge: $edge_rows rows taken out"
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1 -halo_width_y 1
 foreach box $channel_boxes {

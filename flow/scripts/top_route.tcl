@@ -121,6 +121,16 @@ if {$route_step eq "global"} {
   # routing crashed here in the router's callback on a moved cell (run K2).
   move_into_bands
   detailed_placement
+
+  # A repeater that stood over a slice is moved into a band and leaves a long
+  # wire behind it (wire14848 drove 461 um with 1.46 ns of slew at SS, run
+  # V6), so slew and load are repaired once more on the legal places. With a
+  # wire length limit of 150 um as well, this repair put 479 buffers on 87
+  # nets, and setup at SS fell from -50.8 to -255.3 ps (run G13).
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  move_into_bands
+  detailed_placement
   global_route -congestion_iterations 30 -allow_congestion {*}$route_options \
     -congestion_report_file $congestion_report
   set overflow [marker_count $congestion_report]
@@ -155,15 +165,73 @@ if {$route_step eq "global"} {
   # Detailed route
   # ----------------------------------------------------------------------------
 
+  # Trunk guides
+  # The global router laid the M6 of trunk wires 6 and 7 in the gcell rows
+  # beside the corridor, where the detailed router stepped them down to M2 and
+  # M4 around the rails' via stacks (run N5: 13.7 um of M2 and 24.8 um of M4
+  # on clk_trunk_6). Each trunk wire in the band gets new guides: M6 along the
+  # corridor's middle gcell row, and M5 upright from each pin's gcell to it.
+  set tech      [ord::get_db_tech]
+  set grid      [$block getGCellGrid]
+  set grid_x    [$grid getGridX]
+  set grid_y    [$grid getGridY]
+  set slice_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "twc_slice"} {
+      set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  proc gcell_span {lines value} {
+    set index [expr {max(0, [lsearch -sorted -integer -bisect $lines $value])}]
+    list [lindex $lines $index] [lindex $lines [expr {$index + 1}]]
+  }
+  lassign [gcell_span $grid_y [expr {$slice_top + round(3 * $dbu)}]] row_y1 row_y2
+  proc add_guide {net layer via_layer x1 y1 x2 y2 {term 0}} {
+    set tech [ord::get_db_tech]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+    if {$term} { $guide setIsConnectedToTerm 1 }
+  }
+  set guided 0
+  foreach net [$block getNets] {
+    if {![string match clk_trunk_* [$net getName]] || [$net getNonDefaultRule] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 1 }]] < $slice_top} continue
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set west {}
+    set east {}
+    foreach pin $pins {
+      lassign $pin x y
+      lassign [gcell_span $grid_x $x] x1 x2
+      lassign [gcell_span $grid_y $y] y1 y2
+      add_guide $net M1 M2 $x1 $y1 $x2 $y2 1
+      foreach {layer next} {M2 M3 M3 M4 M4 M5} {
+        add_guide $net $layer $next $x1 $y1 $x2 $y2
+      }
+      add_guide $net M5 M5 $x1 [expr {min($y1, $row_y1)}] $x2 [expr {max($y2, $row_y2)}]
+      add_guide $net M5 M6 $x1 $row_y1 $x2 $row_y2
+      set west [expr {$west eq "" ? $x1 : min($west, $x1)}]
+      set east [expr {$east eq "" ? $x2 : max($east, $x2)}]
+    }
+    add_guide $net M6 M6 $west $row_y1 $east $row_y2
+    incr guided
+  }
+  puts [format "Trunk guides: %d wires along the gcell row %.2f to %.2f um" $guided \
+    [expr {$row_y1 / double($dbu)}] [expr {$row_y2 / double($dbu)}]]
+
   # The technology LEF has no antenna rules and the library no diode, so the
   # check runs and finds nothing to repair.
   check_antennas -report_file $top_dir/7_route_antenna.rpt
 
   # The pass count is capped so that a stalled hotspot still leaves a
-  # database. From the ninth pass on the router works on one core in one
-  # corner of the mesh setup region, 13 to 19 minutes a pass, for 30 to 70
-  # fewer faults each (run D4: 763 after the ninth pass, 254 after the 15th).
-  set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
+  # database. On D4's placement the passes from the ninth on took 13 to 19
+  # minutes each; on N5's, passes five to nine took one to three minutes and
+  # left 85 faults, still falling.
+  set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 30}]
   detailed_route \
     -output_drc $top_dir/7_route_drc.rpt \
     -drc_report_iter_step 5 \
