@@ -39,7 +39,7 @@ HIER_RUNS = --top-run $(HIER_TOP_RUN) --slice-run $(HIER_SLICE_RUN)
 
 HIERARCHY_CHECKS := check-flat-timing check-clock-tree check-slvt-share check-floorplan-targets check-ir-levels
 
-.PHONY: check-hierarchy check-hierarchy-negative check-trunk-width $(HIERARCHY_CHECKS)
+.PHONY: check-hierarchy check-hierarchy-negative check-trunk-width check-port-skew $(HIERARCHY_CHECKS)
 
 # Every check runs and prints its verdict, and any failure fails the whole.
 check-hierarchy:
@@ -83,10 +83,25 @@ check-floorplan-targets:
 check-ir-levels:
 	@$(PYTHON) $(HIER_CHECKS)/ir_levels.py $(HIER_RUNS) --total-pct $(IR_TOTAL_PCT) --top-pct $(IR_TOP_PCT) --slice-pct $(IR_SLICE_PCT)
 
-# Clock tree and flat timing on the top's parasitics with the trunk's
+# Clock arrival at the top's port registers against the mean of its registers,
+# at SS and FF, as signoff's clocks check takes it
+PORT_SKEW_LIMIT_PCT ?= 5
+check-port-skew:
+	@mkdir -p $(HIER_WORK)
+	@status=0; for corner in SS FF; do \
+	  $(HIER_ENV) PORT_SKEW_CORNER=$$corner PORT_SKEW_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) \
+	    $(STA) -no_init -no_splash -threads $(HIER_THREADS) -exit $(HIER_CHECKS)/port_skew.tcl \
+	    > $(HIER_WORK)/port_skew_$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(HIER_WORK)/port_skew_$$corner.log | tail -6; \
+	  grep -q '^port_skew: ' $(HIER_WORK)/port_skew_$$corner.log || \
+	    { echo "port_skew: FAIL no verdict at $$corner, see $(HIER_WORK)/port_skew_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# Clock tree, flat timing and port skew on the top's parasitics with the trunk's
 # resistance scaled by its width. Signoff's extraction rules carry one width a
 # layer and give the 0.16 um trunk the resistance of a minimum-width wire, so
-# these stand in for its clock and hold figures until that is mended.
+# these stand in for its clock, port skew and hold figures until that is
+# mended.
 TRUNK_WIDTH_DIR ?= $(HIER_WORK)/trunk_width
 check-trunk-width:
 	@mkdir -p $(TRUNK_WIDTH_DIR)/parasitics
@@ -98,7 +113,7 @@ check-trunk-width:
 	  { tail -3 $(TRUNK_WIDTH_DIR)/$$corner.log; echo "trunk_width: FAIL no parasitics at $$corner"; exit 1; }; \
 	done
 	@failed=""; \
-	for check in check-clock-tree check-flat-timing; do \
+	for check in check-clock-tree check-flat-timing check-port-skew; do \
 	  $(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $$check HIER_WORK=$(TRUNK_WIDTH_DIR) \
 	    HIER_TOP_PARASITICS=$(TRUNK_WIDTH_DIR)/parasitics || failed="$$failed $$check"; \
 	done; \
@@ -130,3 +145,4 @@ check-hierarchy-negative:
 	$(call hier_negative,check-floorplan-targets,CHANNEL_LIMIT_UM=0,^floorplan_targets: FAIL .*channel of)
 	$(call hier_negative,check-ir-levels,IR_TOTAL_PCT=0,^ir_levels: FAIL .*sum)
 	$(call hier_negative,check-trunk-width,HIER_TOP_RUN=$(HIER_ABSENT),^trunk_width: FAIL no parasitics)
+	$(call hier_negative,check-port-skew,HIER_TOP_RUN=$(HIER_ABSENT),^port_skew: FAIL missing top netlist)
