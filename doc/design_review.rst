@@ -101,9 +101,11 @@ passes on the design, and the run records hold the results.
        slice, and each bump is modelled as its 16 um pad on the M9 straps
        (feed points in signoff/ohrid_twc_bumps.toml). The routed slice drops
        0.48% (3.39 mV) in its sign-off run (run W1) and passes again in the
-       signed-off run W5. The routed top drops 4.26% on VDD (29.8 mV at the
-       die's north edge) in its first whole run (V2), over its 2.5% share: the
-       finding stays open for the top.
+       signed-off run W5. The routed top dropped 4.26% on VDD (29.8 mV at the
+       die's north edge) in its first whole run (V2), in its top row of
+       cells. With the rows within 0.8 um of the north edge left empty, it
+       drops 1.31% on VDD and 1.70% on VSS (run V8), and the worst rail summed
+       over both levels is 2.142% (run H4), within 3%.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and
@@ -134,7 +136,9 @@ passes on the design, and the run records hold the results.
        placement also routes globally without overflow (run G7), and its
        detailed route leaves 763 faults, nearly all in one corner of the mesh
        setup region crowded by hold buffers rather than in the band's wiring
-       (run D5).
+       (run D5). With the clock trunk's own guides and up to 31 passes, the
+       rebuilt top routes without a fault (run D10) and passes routing, DRC
+       and LVS in sign-off (run V8).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -154,8 +158,12 @@ passes on the design, and the run records hold the results.
        balancing after legalization give 499.3 to 596.9 ps across the
        hierarchy with 97.6 ps of skew on placement estimates (run K7); the
        signed-off slice clocks its registers at 270.0 to 322.5 ps (run X1).
-       The finding stays open until the tree meets 595 and 100 ps on
-       extracted wires.
+       The trunk is routed 0.16 um wide. Signoff's extraction gives it the
+       resistance of a 0.032 um wire, because the kit's rules hold one width
+       a layer, and reads 532.3 to 705.3 ps with 173.0 ps of skew (run H4).
+       With the trunk's resistance scaled by its width the tree meets both
+       limits, 483.8 to 571.1 ps with 87.4 ps of skew (run TW2). The finding
+       stays open until signoff's parasitics agree.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows

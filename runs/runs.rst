@@ -291,6 +291,45 @@ CI7   9556976     both       CI               \-        \-      \-      \-      
                                                                                                     of 10 steps pass, 23.0 minutes
 CI8   44d1601     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
                                                                                                     of 10 steps pass, 18.6 minutes
+TW1   40b8d76     both       stand-in         -73.9     -821    +4.1    \-        \-   \-           check-trunk-width on V6 and W7: trunk
+                                                                                                    resistance scaled by width; skew 103.5 ps,
+                                                                                                    insertion up to 580.8 ps; hold in shift
+                                                                                                    -27.0 ps
+D9    40b8d76     ohrid_twc  detailed route   -42.0     -1056   +0.4    \-        23   9,103 +      on G12 with trunk guides, 17 passes; trunk
+                                                                                                    wires 6 and 7 in the corridor
+X5    40b8d76     ohrid_twc  swap stage       -62.9     -286    -85.7   \-        23   9,103 +      threshold swaps on D9
+N6    40b8d76     ohrid_twc  finish           -62.9     -286    -85.7   \-        23   9,103 +      extracted skew 174.3 ps at SS
+V7    40b8d76     ohrid_twc  sign-off run     -62.9     \-      -85.7   \-        3    8,914        whole run on N6: drc passes every rule
+                                                                                                    (fails on its stale row), 3 router faults,
+                                                                                                    lvs 1 short, port skew 130.7 ps at FF, ir
+                                                                                                    VDD 4.76%
+T18   40b8d76     ohrid_twc  placement        -15.0     -27.6   \-      \-        \-   \-           rebuilt from the floorplan (commit
+                                                                                                    9b6625e), two rows at the north edge taken
+                                                                                                    out
+K12   40b8d76     ohrid_twc  clock tree       \-        \-      \-      \-        \-   \-           placement estimates: 510.5 to 614.3 ps at
+                                                                                                    SS, skew 103.7 ps
+G13   40b8d76     ohrid_twc  global route     -255.3    -4023   -3.1    0         \-   9,165 +      second repair with a 150 um wire limit:
+                                                                                                    479 buffers on 87 nets; stopped
+G14   40b8d76     ohrid_twc  global route     -57.0     -1229   -0.6    0         \-   9,090 +      second repair of slew and load only: 54
+                                                                                                    buffers on 9 nets
+D10   40b8d76     ohrid_twc  detailed route   -45.7     -845    -0.6    \-        0    9,090 +      no fault after 27 passes, 3,037 s, 29.6 GB
+N7    40b8d76     ohrid_twc  finish           -68.2     -260    -90.9   \-        0    9,090 +      after swap stage X6; extracted skew 173.0
+                                                                                                    ps at SS; trunk resistance scaled by
+                                                                                                    width: 99.6 ps
+V8    40b8d76     ohrid_twc  sign-off run     -68.2     \-      -91.8   \-        0    8,902        whole run on N7, --record: 25 pass;
+                                                                                                    routing, drc, lvs pass; ir passes (VDD
+                                                                                                    1.31%, VSS 1.70%) and fails only on its
+                                                                                                    stale row; port skew 136.5 ps at FF; 12
+                                                                                                    slew pins
+TW2   40b8d76     both       stand-in         -59.8     -1386   -2.0    \-        \-   \-           check-trunk-width on V8 and W7: 483.8 to
+                                                                                                    571.1 ps, skew 87.4 ps (passes); port skew
+                                                                                                    110.7 ps at SS, 55.1 ps at FF
+H4    40b8d76     both       hierarchy        -68.2     -262    -78.4   \-        \-   \-           on V8 and W7: SLVT 11.82%, floorplan
+                                                                                                    targets and IR sum (2.142%) pass;
+                                                                                                    insertion 532.3 to 705.3 ps, skew 173.0 ps
+                                                                                                    and flat timing fail
+CI9   1047b92     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
+                                                                                                    of 10 steps pass, 27.6 minutes beside V8
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================
 
 Area is the standard-cell and SRAM area; for the top, "9,687 +" is its own
@@ -364,3 +403,9 @@ and Q4 are trials on T16's placement in a scratch folder. G10 and G11 were
 stopped in their detailed routes; G12 is G10's setting run again from the
 committed script. The flow scripts of T17 to N4 are those of commit
 9556976, of G12 to N5 those of 0d1c4c7.
+
+TW1, D9 to V8, TW2 and H4 are recorded in runs/d9_trunk_extraction.rst. D9
+to V7 start from G12's global route with the trunk guides of commit
+9b6625e; T18 to N7 are the top built again from its floorplan with the flow
+scripts of 9b6625e, and TW1, TW2 and H4 use the checks of 1047b92. X6 is the
+swap stage between D10 and N7. G13 was stopped before its detailed route.
