@@ -154,7 +154,8 @@ The VDD drop fell from 4.76% (V6, worst at a clock buffer in the top row,
 (300.9, 323.5) um) to 1.31%, and VSS stays at 1.70%, both within the top's
 2.5%. The top row's rails had been the weakest point of the grid, and the
 row is gone with the fix for M5.S.2. V8's verdict is FAIL only on the stale
-ir row, which is now removed.
+ir row, which is now removed; V9, an ``--only ir`` run on N7 without it,
+passes 2 of 2 items.
 
 Open in V8:
 
@@ -185,3 +186,17 @@ What the stand-in leaves open is the tree's own: the AXI port-enable
 register is clocked 110.7 ps before the mean, and scan_en's paths lack hold
 delay. The setup miss is a logic path of the mesh setup unit that runs
 through the fetch engine's repeaters.
+
+ECO trial (Z2, not kept)
+========================
+
+Z2 put two HB4xp67 delay cells behind scan_en's port buffer on N7's swap
+stage database, in a scratch folder, to give the shift-mode hold paths into
+the SE pins about 100 ps. The flow's own timing of the unchanged database
+reads that hold at -39.3 ps at SS (V8: -48.4 ps). The incremental detailed
+route stopped three times on DRT-1231 at pins of untouched nets (first
+u_mesh_setup/g_entry[5].entry[117] SE). Freeing the nets of the cells
+within 2 um of each such pin took 822 nets' wires, and because they were
+freed after the incremental global route they had no guides: ten passes
+left 1,976 faults, and the trial was stopped. A retry must run the
+incremental global route again after freeing nets.

@@ -328,6 +328,13 @@ H4    40b8d76     both       hierarchy        -68.2     -262    -78.4   \-      
                                                                                                     targets and IR sum (2.142%) pass;
                                                                                                     insertion 532.3 to 705.3 ps, skew 173.0 ps
                                                                                                     and flat timing fail
+V9    40b8d76     ohrid_twc  sign-off run     \-        \-      \-      \-        \-   \-           --only ir on N7 with the stale ir row
+                                                                                                    removed: ir passes 2 of 2
+Z2    40b8d76     ohrid_twc  ECO trial        \-        \-      \-      \-        \-   \-           scratch, not kept: two delay cells at the
+                                                                                                    root of scan_en on N7; the incremental
+                                                                                                    route stopped on DRT-1231 three times, and
+                                                                                                    with 822 neighbour nets freed without new
+                                                                                                    guides left 1,976 faults after ten passes
 CI9   1047b92     both       CI               \-        \-      \-      \-        \-   \-           make ci in a fresh clone, empty HOME: 10
                                                                                                     of 10 steps pass, 27.6 minutes beside V8
 ====  ==========  =========  ===============  ========  ======  ======  ========  ===  ===========  ==========================================

@@ -22,7 +22,8 @@ the two rows at the north edge hold no cells, so no rail and no via stack
 stands beside the AXI pins and the edge row's weak supply is gone (V6: VDD
 4.76%), and the clock trunk's wires get their own guides along the corridor,
 with the pass cap raised. V8 ends in FAIL only because its ir row in
-`signoff/pending` was stale, and the row is now removed. Open in V8 are
+`signoff/pending` was stale; the row is now removed, and an `--only ir` run
+on the same database (V9) passes. Open in V8 are
 slack (setup -68.2 ps at SS in the mesh setup unit; hold -91.8 ps at FF from
 axis_tready into the collector's lane FIFOs and -48.4 ps at SS in shift from
 scan_en), clocks (port skew 136.5 ps at FF against 44.4 ps) and electrical
@@ -118,7 +119,8 @@ Open, each with its figure in `signoff/pending`:
   collector's lane FIFOs, which sit at the clock trunk's far end; hold
   -48.4 ps at SS in shift from scan_en, whose tree the hold repair never sees
   because scan_en is held by case analysis there. The closure stage with hold
-  repair has not run on this top;
+  repair has not run on this top, and a trial of delay cells at scan_en's
+  root with incremental routing (Z2) lost pin access and was not kept;
 - port skew (136.5 ps at FF against 44.4 ps). With the trunk's resistance
   scaled by width, the AXI port-enable register is still 110.7 ps before the
   mean at SS and the worst port register 55.1 ps at FF (TW2), so this is a fault of the tree's balance as well as of
