@@ -20,6 +20,11 @@ proc add_register {name} {
   foreach clock {CLK clk} {
     set pin [get_pins -quiet [regsub {/[^/]+$} $name /$clock]]
     if {$pin ne ""} {
+      # A clock gate is no sink of the tree: signoff's measure of the clock
+      # arrival at the registers leaves out every clock pin without a launch
+      # edge of its own (clock_arrival::active_edge in the SDC helpers), and
+      # so does this check.
+      if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} return
       dict set ::registers [get_full_name $pin] $pin
       return
     }

@@ -110,10 +110,11 @@ define top_stage
 	@cat $(TOP_DIR)/$(1).time
 endef
 
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_setup.tcl
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_setup.tcl \
+    $(TOP_SCRIPTS)/top_shift_hold.tcl
 	$(call top_stage,6_cts,,top_cts.tcl)
 
-$(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.tcl
+$(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl
 	$(call top_stage,7_1_global_route,TOP_ROUTE_STEP=global QT_QPA_PLATFORM=offscreen,top_route.tcl)
 
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_1_global_route.odb $(TOP_SCRIPTS)/top_route.tcl

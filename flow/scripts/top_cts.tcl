@@ -709,6 +709,40 @@ puts "tree balanced after [expr {[clock seconds] - $start}] s"
 # Repair
 # ------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] top_shift_hold.tcl]
+
+# The scan enable counts from the registers' mean clock arrival in shift
+# mode, and reaches every scan flop, the late ones too: at SS it missed hold
+# by 48.4 ps on signoff's parasitics and by 19.0 ps with the trunk's
+# resistance scaled by width (runs V8, TW2). Four delay cells between the
+# port and its input buffer delay the whole enable tree alike, about 240 ps
+# at SS and half that at FF, against a shift period of 10 ns. The enable is
+# constant in the functional mode.
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_net  [$scan_enable_port getNet]
+set scan_enable_loads {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend scan_enable_loads $iterm }
+}
+set scan_enable_at [lrange [[[lindex $scan_enable_loads 0] getInst] getLocation] 0 1]
+set input $scan_enable_net
+set scan_enable_delays {}
+for {set index 0} {$index < 4} {incr index} {
+  set cell [odb::dbInst_create $block [master HB4xp67_ASAP7_75t_L] scan_en_hold_delay_$index]
+  $cell setLocation {*}$scan_enable_at
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  set input [odb::dbNet_create $block scan_en_hold_delayed_$index]
+  [$cell findITerm Y] connect $input
+  lappend scan_enable_delays $cell
+}
+foreach iterm $scan_enable_loads {
+  $iterm disconnect
+  $iterm connect $input
+}
+foreach cell $scan_enable_delays { $cell setDoNotTouch 1 }
+puts "Scan enable: 4 delay cells ahead of [llength $scan_enable_loads] loads"
+
 write_db $top_dir/6_1_cts_tree.odb
 
 # The port budgets count from the mean clock arrival at the registers, which
@@ -737,9 +771,13 @@ repair_timing -setup -setup_margin 0
 
 # Hold repair may use the delay cells, which the platform bars with the other
 # xp sizes: with buffers alone it took 9,215 cells, most on scan hops.
+# It runs with the scan enable free, as in shift mode, so that the scan hops
+# and the enable's own paths are repaired too (shift_hold_view).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set cells_before [llength [$block getInsts]]
+shift_hold_view 1
 repair_timing -hold -hold_margin 10
+shift_hold_view 0
 puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 move_into_bands

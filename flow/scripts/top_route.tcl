@@ -15,6 +15,7 @@ set start [clock seconds]
 
 top_settings
 clock_wire_rc trunk
+source [file join [file dirname [info script]] top_shift_hold.tcl]
 
 # The port budgets' reference register is chosen on wire estimates.
 estimate_parasitics [expr {$route_step eq "global" ? "-placement" : "-global_routing"}]
@@ -114,8 +115,39 @@ if {$route_step eq "global"} {
     repair_design -slew_margin 20 -cap_margin 20
   }
   repair_timing -setup -setup_margin 0
+  # Hold is repaired in shift mode's view too, with the scan enable free
+  # (top_shift_hold.tcl). The margin stays at 10 ps: this repair sees the
+  # fallback estimate above, and with 15 ps it put a 166 ps delay cell on
+  # axis_tready's fanout that the global route's estimate did not need
+  # (80 ps of hold slack left at FF), and setup into the output collector
+  # fell to -157.8 ps (run G15). On the AXI inputs that estimate reads hold
+  # worse and setup better than the global route's: in G17 and G18 a hold
+  # repair at 10 ps put 140 ps delay cells on axi_rid and axi_arready for a
+  # 17 ps miss (the global route's estimate left 51 ps of hold slack
+  # without them), and setup there fell to -125.9 ps, even with 100 ps of
+  # setup margin asked of the repair. The data inputs' hold is repaired at
+  # the tree stage, on the estimate that the clock tree was balanced on, and
+  # is left out here; the scan enable and the scan hops are repaired.
+  # The inputs' buffers are taken out of timing for the repair and put back
+  # after it (OpenSTA has no command that takes back an exception).
+  proc repair_hold_at_global_route {} {
+    set buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne "INPUT" || [string match clk_* $name] || $name eq "scan_en"} continue
+      foreach iterm [[$bterm getNet] getITerms] {
+        lappend buffers [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    puts "Hold repair at global route: [llength $buffers] input buffers left out"
+    set_disable_timing $buffers
+    shift_hold_view 1
+    repair_timing -hold -hold_margin 10
+    shift_hold_view 0
+    unset_disable_timing $buffers
+  }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 10
+  repair_hold_at_global_route
 
   # Moved and new cells are legalized and every net routed again. Incremental
   # routing crashed here in the router's callback on a moved cell (run K2).
@@ -126,13 +158,124 @@ if {$route_step eq "global"} {
   # wire behind it (wire14848 drove 461 um with 1.46 ns of slew at SS, run
   # V6), so slew and load are repaired once more on the legal places. With a
   # wire length limit of 150 um as well, this repair put 479 buffers on 87
-  # nets, and setup at SS fell from -50.8 to -255.3 ps (run G13).
+  # nets, and setup at SS fell from -50.8 to -255.3 ps (run G13). The repair
+  # itself places its new repeaters over the slices again: in G14 all 54 of
+  # them were moved off, and 12 pins broke the slew limit at sign-off (V8).
+  # So it runs again until no repeater stands over a slice, four rounds at
+  # most. Its margin is 35%, not 20%: this repair sees the placement
+  # estimate, and after it the global route's estimate still read 14 pins
+  # over the limit by up to 17%, wire14792/A at 374 ps (run G16).
+  proc cells_over_slices {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "twc_slice"} { lappend boxes [$inst getBBox] }
+    }
+    set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set top  [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x + [[$inst getMaster] getWidth] <= $west || $x >= $east || $y >= $top} continue
+      incr count
+    }
+    return $count
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 35 -cap_margin 20
+    set over [cells_over_slices]
+    puts "Repair on legal places, round $round: $over cells over the slices"
+    move_into_bands
+    detailed_placement
+    if {$over == 0} break
+  }
+
+  # Setup is repaired once more on the legal places: in G14 the worst path
+  # (request_left to read_address in the mesh setup unit) stood at -25.5 ps
+  # after the first repair and at -57.0 ps after the slew repair and the
+  # legalizations. Hold follows, as before, and the cells are legalized.
   estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0
+  repair_hold_at_global_route
   move_into_bands
   detailed_placement
   global_route -congestion_iterations 30 -allow_congestion {*}$route_options \
     -congestion_report_file $congestion_report
+
+  # The data inputs' hold on the global route's own estimate
+  # Left out of the hold repairs above, a few of them miss hold on this
+  # estimate (G19: axi_rid to mesh_beat_valid at -45.6 ps at SS and -32.9 ps
+  # at FF, five endpoints). Each such endpoint gets delay cells right at its
+  # pin, none on the nets that it shares, where setup leaves room for them.
+  # The cells' delays at SS are the tree's pad delays; at FF they take about
+  # 0.55 of them.
+  proc endpoint_slacks {file} {
+    set slacks [dict create]
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
+        dict set slacks $pin $slack
+      }
+    }
+    close $stream
+    return $slacks
+  }
+  estimate_parasitics -global_routing
+  set input_ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && ![string match clk_* $name] && $name ne "scan_en"} {
+      lappend input_ports [get_ports $name]
+    }
+  }
+  set need [dict create]
+  foreach {corner scale} {slow 1.0 fast 1.8} {
+    report_checks -path_delay min -scenes $corner -from $input_ports -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 0 -format end > $top_dir/7_1_input_hold_$corner.rpt
+    dict for {pin slack} [endpoint_slacks $top_dir/7_1_input_hold_$corner.rpt] {
+      set delay [expr {$scale * (10.0 - $slack)}]
+      if {![dict exists $need $pin] || [dict get $need $pin] < $delay} { dict set need $pin $delay }
+    }
+  }
+  set input_hold_cells 0
+  dict for {pin delay} $need {
+    set escaped [string map {[ \\[ ] \\]} $pin]
+    report_checks -path_delay max -scenes slow -to [get_pins $escaped] -format end > $top_dir/7_1_input_hold_setup.rpt
+    set setup [lindex [dict values [endpoint_slacks $top_dir/7_1_input_hold_setup.rpt]] 0]
+    if {$setup eq "" || $setup < $delay + 5} {
+      puts [format "Input hold: %s needs %.0f ps at SS, setup slack %s ps, left" $pin $delay $setup]
+      continue
+    }
+    set cells {}
+    set left $delay
+    while {$left > 0} {
+      set cell [expr {$left > 50 ? "HB4xp67_ASAP7_75t_L" : ($left > 40 ? "HB3xp67_ASAP7_75t_L" : \
+        ($left > 28 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"))}]
+      set left [expr {$left - [dict get {HB4xp67_ASAP7_75t_L 60 HB3xp67_ASAP7_75t_L 50 HB2xp67_ASAP7_75t_L 40 HB1xp67_ASAP7_75t_L 28} $cell]}]
+      lappend cells $cell
+    }
+    set inst_name [regsub {/[^/]+$} $pin {}]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    lassign [$inst getLocation] x y
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $escaped] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name input_hold_$input_hold_cells -net_name input_hold_$input_hold_cells
+      incr input_hold_cells
+    }
+    puts [format "Input hold: %s, %.0f ps at SS, setup slack %.1f ps: %s" $pin $delay $setup $cells]
+  }
+  if {$input_hold_cells} {
+    detailed_placement
+    global_route -congestion_iterations 30 -allow_congestion {*}$route_options \
+      -congestion_report_file $congestion_report
+  }
+  puts "Input hold: $input_hold_cells delay cells"
+
   set overflow [marker_count $congestion_report]
   check_placement -verbose
   global_connect
