@@ -182,10 +182,14 @@ Port registers over 44.4 ps, SS        77 of 806 (signoff)           56 of 477
 Port registers over 44.4 ps, FF        486 of 806 (signoff)          44 of 477
 =====================================  ============================  ============================
 
-What the stand-in leaves open is the tree's own: the AXI port-enable
-register is clocked 110.7 ps before the mean, and scan_en's paths lack hold
-delay. The setup miss is a logic path of the mesh setup unit that runs
-through the fetch engine's repeaters.
+What the stand-in leaves open is the tree's own: its worst port "register"
+at SS, 110.7 ps before the mean, is the clock pin of an output collector lane
+gate (u_output_collector/g_lane[2].u_lane_gate), not the AXI port-enable
+register as first written here (run PS1 in runs/k13_shift_hold.rst, which
+lists every port register; u_axi_port_enable.enable is 9.7 ps after the mean
+at SS and 27.2 ps before it at FF). scan_en's paths lack hold delay. The
+setup miss is a logic path of the mesh setup unit that runs through the
+fetch engine's repeaters.
 
 ECO trial (Z2, not kept)
 ========================

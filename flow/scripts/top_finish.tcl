@@ -26,7 +26,19 @@ foreach tag {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# Cells kept from resizing (the scan enable's delay cells) refuse every new
+# connection while they are dont_touch (ODB-0369), so global_connect had left
+# their supply pins on no net, and signoff's ir could not count their
+# current (run V10). They are released for it and kept again.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { lappend kept $inst }
+}
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+puts "Supplies joined, [llength $kept] dont_touch cells released for it"
 
 # ------------------------------------------------------------------------------
 # Instance names
