@@ -177,8 +177,12 @@ windows, as signoff draws them) and lvs pass, as in V8.
   between two repeaters of the placement stage; the global route's estimate
   did not list it, so the repeated slew repair never saw it.
 - routing: D11's 2 faults.
-- grid and ir: the delay cells' 8 supply pins on no net (N8). V11 judges
-  N9.
+- grid and ir: the delay cells' 8 supply pins on no net (N8).
+
+V11 ran ``--only grid,ir`` on N9, put in place of N8's finish: grid passes
+7 of 7 and ir 2 of 2, VDD 1.315% and VSS 1.696% at the top (V8: 1.31% and
+1.70%). check-ir-levels on V11 and W7 gives a worst rail of 2.142% summed
+over the levels (VSS), within 3%.
 
 Project checks on V10 and W7
 ============================
@@ -194,6 +198,7 @@ Flat hold, shift, SS and FF            -19.1 and -84.1 ps            -18.0 and -
 Port registers over 44.4 ps, SS        77 of 806 (signoff)           0 of 421 (passes)
 Port registers over 44.4 ps, FF        486 of 806 (signoff)          0 of 421 (passes)
 SLVT share                             11.82% of 340,658 cells       \-
+IR summed over the levels (on V11)     2.142% (VSS)                  \-
 Slice utilization, widest channel      48.6%, 9.936 um               \-
 =====================================  ============================  ============================
 

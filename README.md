@@ -27,7 +27,7 @@ limit (V8: 12), the worst a 462 um wire between two placement repeaters.
 N8 left the scan enable's four delay cells on no supply net (they were kept
 from resizing, and such cells refuse new connections), which failed
 signoff's grid and ir checks in V10; the finish now joins them (N9), and
-V11 judges N9 for those two checks. See "What is closed and what is open"
+an `--only grid,ir` run on N9 (V11) passes both, VDD 1.315% and VSS 1.696%. See "What is closed and what is open"
 for the rest.
 
 Much of the clock miss is signoff's extraction, not the tree. The kit's
@@ -44,7 +44,7 @@ of the mean at SS and FF. Those stand-ins are listed with their figures in
 Figures of the slice (E4, X1, W7) come from the flow scripts of commit
 `a6ed4aa`, the RTL of `072a346` and the bench of `165f434`. Figures of the
 top come from the RTL of `40b8d76` and the flow scripts of `afad50c` (G20 to
-N8, V10), with the finish of the commit that records N9 for N9 and V11, and the checks of
+N8, V10), with the finish of `2230b03` for N9 and V11, and the checks of
 `afad50c` (TW3, H5). N7, V8, TW2 and H4 came from the flow scripts of
 `9b6625e` and the checks of `1047b92`. `runs/signoff.csv` holds V10's
 figures. Each figure names its run; `runs/runs.rst` lists every run. CI
@@ -74,7 +74,7 @@ route congestion (run G20) is runs/ohrid_twc_congestion.png.
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 11.82% of 340,658 cells (top and six slices, routed) | H5 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 532.3 to 709.7 ps, skew 177.4 ps, at SS over every register and SRAM clock pin on signoff's parasitics (check_clock_tree); 482.4 to 569.7 ps, skew 87.3 ps, with the trunk's resistance scaled by its width (check-trunk-width); slice pins at 231.7 to 251.5 ps there | H5, TW3 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 1.31% and VSS 1.70% (V6: VDD 4.76% at the north edge row); slice passes its own limit; worst rail summed over the levels 2.142% | V8, W7, H4 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top VDD 1.315% and VSS 1.696%; slice passes its own limit; worst rail summed over the levels 2.142% | V11, W7, H5 |
 | Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.2 mW, each slice counted with its own run | W7, V10 |
 | DRC, LVS and equivalence | clean | pass at both levels; the top's route has 2 router faults (D11; D10 had none) | W7, V10 |
 | Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W7, E4 |
@@ -109,8 +109,9 @@ chain of both routed levels; the project's own scripts for scan shift,
 four-state simulation, flat timing, insertion and skew, SLVT share,
 utilization and channels, IR of the levels, port skew and the trunk's
 width-scaled parasitics (`checks/`, each seen to fail on a bad input); the
-top's DRC and LVS (V10), and hold in shift mode apart from the functional
-paths that shift mode shares (V10). `make signoff` builds both levels to GDS and runs both whole
+top's DRC and LVS (V10), its grid and static IR drop (V11 on N9), the IR
+sum of the levels (H5 on V11), and hold in shift mode apart from the
+functional paths that shift mode shares (V10). `make signoff` builds both levels to GDS and runs both whole
 sign-off runs and the hierarchy checks; the top is built on the slice views
 of the clock-tree stage up to detailed route, and its swap stage and finish
 read the routed slice's views.
@@ -141,9 +142,9 @@ Open, each with its figure in `signoff/pending`:
 - flat timing across the hierarchy (H5, TW3): on width-scaled parasitics
   setup misses by 63.2 ps on a configuration crossing into slice 5, and
   hold by 18.0 ps at SS and 12.6 ps at FF;
-- grid and ir failed in V10 because N8 left the scan enable's four delay
-  cells on no supply net; the finish now joins them, and V11 judges the
-  mended finish N9 for those two checks (see the run table);
+- the whole run has not been repeated on N9: V10 judged N8, whose grid and
+  ir failed on the delay cells' supply pins, and V11 ran only grid and ir
+  on N9;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
