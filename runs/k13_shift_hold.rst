@@ -210,6 +210,26 @@ u_config_crossing.dest_data[6] to g_slice[5].u_slice/layer_width_q[6]
 earlier on width-scaled parasitics. The check does not name the worst hold
 endpoints at the top.
 
+Trials of the global-route stage (G21, G22; not kept)
+=====================================================
+
+Two trials from K14's tree, in a scratch copy of the scripts, looked at the
+slew pins and the inputs' hold; neither was routed, for lack of time to
+route and judge it in this pass.
+
+- G21: a 300 um wire limit in the repeated slew repair and a 20 ps hold
+  target for the inputs' own delay cells (31 cells). Setup -20.8 ps, hold
+  -1.0 ps at SS and -11.8 ps at FF on the global route's estimate; the same
+  35 slew pins as G20, and the 462 um net into wire14798 unchanged.
+- That net lies on the scan enable's inverted tree (scan_enable_inverter,
+  wire14800, wire14799, wire14798), which the repeated slew repair never
+  touches because scan_en is held low by case analysis there; signoff
+  judges slew on it all the same. G22 releases scan_en for that repair, as
+  the tree stage already does: 15 slew pins on the global route's estimate
+  (G20: 35), the 462 um net split, but one new piece of 215 um from the west
+  column to the band (wire17113 to wire17112) at 461 ps; setup -30.8 ps,
+  hold -3.8 and -14.3 ps.
+
 Weaknesses found here
 =====================
 
@@ -221,4 +241,6 @@ Weaknesses found here
   against 41.5 ps of setup slack).
 - The stand-in port skew check finds 421 port registers where signoff
   finds 806.
-- D11's 2 faults and the 17 slew pins are regressions against N7.
+- D11's 2 faults and the 17 slew pins are regressions against N7. The
+  worst slew pin sits on the scan enable's tree, which the global-route
+  stage's slew repair skips under case analysis (G22).

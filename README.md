@@ -137,7 +137,9 @@ Open, each with its figure in `signoff/pending`:
   the trunk's resistance from its routed shapes; it does not change the
   capacitance. This stays a `tool:` row until the extraction honours width;
 - 17 pins over the slew limit at SS (V8: 12), the worst at the end of a
-  462 um net between two placement repeaters;
+  462 um net of the scan enable's tree, which the global-route stage's slew
+  repair skips while scan_en is held by case analysis (trial G22, not
+  routed, releases it);
 - 2 router faults by the west edge (D11), where D10 had none;
 - flat timing across the hierarchy (H5, TW3): on width-scaled parasitics
   setup misses by 63.2 ps on a configuration crossing into slice 5, and
