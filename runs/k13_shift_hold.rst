@@ -230,6 +230,13 @@ route and judge it in this pass.
   column to the band (wire17113 to wire17112) at 461 ps; setup -30.8 ps,
   hold -3.8 and -14.3 ps.
 
+CI
+==
+
+make ci passed 10 of 10 steps in a fresh clone with an empty HOME: CI10 on
+``afad50c`` (26.4 minutes, beside D11) and CI11 on ``9322464`` (19.8
+minutes).
+
 Weaknesses found here
 =====================
 

@@ -48,8 +48,8 @@ N8, V10), with the finish of `2230b03` for N9 and V11, and the checks of
 `afad50c` (TW3, H5). N7, V8, TW2 and H4 came from the flow scripts of
 `9b6625e` and the checks of `1047b92`. `runs/signoff.csv` holds V10's
 figures. Each figure names its run; `runs/runs.rst` lists every run. CI
-(`make ci`) passed 10 of 10 steps in 26.4 minutes in a fresh clone of
-`afad50c` with an empty HOME (CI10).
+(`make ci`) passed 10 of 10 steps in a fresh clone with an empty HOME, in
+26.4 minutes on `afad50c` (CI10) and in 19.8 minutes on `9322464` (CI11).
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
