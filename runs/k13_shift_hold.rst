@@ -154,6 +154,9 @@ them again (N9, run on N8's swap stage in a side folder and then put in
 place of N8's files; its Verilog netlist is N8's byte for byte, and its
 timing summary is the same).
 
+Scan shift on N8 (``make -f checks/checks.mk check-scan-shift-ohrid_twc``):
+29 chains and 12,415 flops shift through, the slices by stand-in.
+
 Sign-off V10 (whole run on N8, --record)
 ========================================
 
