@@ -120,36 +120,44 @@ $(TOP_DIR)/7_1_global_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_SCRIPTS)/top_route.t
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_1_global_route.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(call top_stage,7_route,TOP_ROUTE_STEP=detailed,top_route.tcl)
 
-# Closure on the routed top: slew, load and hold repaired on extracted
-# parasitics, and the touched nets routed again
+# Closure on the routed top: slew, load, hold and setup repaired on
+# extracted parasitics with the trunk's resistance at its drawn width, and
+# the changed nets routed again (top_closure.tcl)
+TOP_TRUNK_SPEF = $(TOP_ENV) openroad -python -no_init -no_splash $(TOP_SCRIPTS)/spef_trunk_width.py
+TOP_CLOSURE_FROM ?= 7_route
 top-closure: $(TOP_DIR)/7_3_closure.odb
 
-$(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/7_2_route_repair.odb $(TOP_SCRIPTS)/top_closure.tcl \
+$(TOP_DIR)/7_3_closure.odb: $(TOP_DIR)/$(TOP_CLOSURE_FROM).odb $(TOP_SCRIPTS)/top_closure.tcl \
+    $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl $(TOP_SCRIPTS)/spef_trunk_width.py \
     $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
-	$(call top_stage,7_3_closure,,top_closure.tcl,$(TOP_ENV))
+	$(call top_stage,7_3_closure_extract,TOP_CLOSURE_STEP=extract TOP_CLOSURE_INPUT=$(TOP_CLOSURE_FROM).odb,top_closure.tcl,$(TOP_ENV))
+	$(TOP_TRUNK_SPEF) $(TOP_DIR)/7_3_closure_input.odb $(TOP_DIR)/7_3_closure_before.spef \
+	  $(TOP_DIR)/7_3_closure_before_tw.spef > $(TOP_DIR)/7_3_closure_trunk.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/7_3_closure_trunk.log; exit 1; }
+	$(call top_stage,7_3_closure,TOP_CLOSURE_STEP=repair,top_closure.tcl,$(TOP_ENV))
 
-# The detailed route's last faults, routed again with their neighbours
+# The detailed route's last faults, routed again with their neighbours; not
+# in the default path (run Y1 left 658 faults where the route had left 194)
 top-route-repair: $(TOP_DIR)/7_2_route_repair.odb
 
 $(TOP_DIR)/7_2_route_repair.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_route_repair.tcl
 	$(call top_stage,7_2_route_repair,,top_route_repair.tcl)
 
-# Threshold swaps on the routed top, which change no wire. They start from
-# the detailed route. The route repair, and the closure stage after it, are
-# not in the default path: the repair left 658 faults where the route stage
-# had left 194 (run Y1).
-TOP_ECO_FROM ?= 7_route
+# Threshold swaps on the closed top, which change no wire, on the same
+# width-scaled parasitics
+TOP_ECO_FROM ?= 7_3_closure
 top-eco: $(TOP_DIR)/7_4_eco.odb
 
 $(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tcl \
-    $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+    $(TOP_SCRIPTS)/spef_trunk_width.py $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,7_4_eco_extract,TOP_ECO_STEP=extract TOP_ECO_INPUT=$(TOP_ECO_FROM).odb,top_eco.tcl,$(TOP_ENV))
+	$(TOP_TRUNK_SPEF) $(TOP_DIR)/7_4_eco_input.odb $(TOP_DIR)/7_4_eco_before.spef \
+	  $(TOP_DIR)/7_4_eco_before_tw.spef > $(TOP_DIR)/7_4_eco_trunk.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/7_4_eco_trunk.log; exit 1; }
 	$(call top_stage,7_4_eco,TOP_ECO_STEP=swap TOP_ECO_INPUT=$(TOP_ECO_FROM).odb,top_eco.tcl,$(TOP_ENV))
 	$(call top_stage,7_4_eco_report,TOP_ECO_STEP=report,top_eco.tcl,$(TOP_ENV))
 
-# The finish reads the swap stage's database. Run Z1 of the closure stage
-# stopped on a pin without access point and, after routing the whole top
-# again in five passes, left 9,221 router faults and -209 ps of setup.
+# The finish reads the swap stage's database.
 TOP_FINISH_FROM ?= 7_4_eco
 
 $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl

@@ -1,12 +1,31 @@
 # ------------------------------------------------------------------------------
-# top_closure.tcl: timing ECO on the routed top
+# top_closure.tcl: timing and electrical closure on the routed top
 # ------------------------------------------------------------------------------
 
+# Two sessions, chosen by TOP_CLOSURE_STEP:
+#   extract  the routed input (TOP_CLOSURE_INPUT) with its tap buffers renamed,
+#            written as 7_3_closure_input.odb, and its extracted parasitics as
+#            7_3_closure_before.spef. The make rule then rebuilds the trunk's
+#            resistance at its drawn width (spef_trunk_width.py) into
+#            7_3_closure_before_tw.spef.
+#   repair   slew, load, hold and setup repair on those parasitics, the
+#            changed cells legalized, the changed nets routed again, written
+#            as 7_3_closure.odb. The swap stage after it extracts the result.
+#
+# The repair reads the width-scaled parasitics: the kit's extraction rules
+# give the 0.16 um clock trunk five times its own resistance, and on them the
+# registers of the far slices look late, so that hold at the inputs looks
+# 96 ps short at FF where it is 13 ps short at the trunk's own width (runs V10
+# and TW3). Repairing to the first would add some 200 ps of delay at SS to
+# paths whose real miss is a tenth of that.
+
+set closure_step $::env(TOP_CLOSURE_STEP)
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/7_2_route_repair.odb
+source [file join [file dirname [info script]] top_shift_hold.tcl]
+set closure_input [expr {[info exists ::env(TOP_CLOSURE_INPUT)] ? $::env(TOP_CLOSURE_INPUT) : "7_route.odb"}]
+read_db $top_dir/[expr {$closure_step eq "extract" ? $closure_input : "7_3_closure_input.odb"}]
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
-set closure_script [file normalize [info script]]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -25,42 +44,51 @@ proc marker_count {file} {
   return $count
 }
 
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
 # The tap buffers bear their nets' names, which gave the clock nets wrong
-# parasitics from a SPEF read back (run Q2), so they take the finish's suffix.
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_cell
+# parasitics from a SPEF read back (run Q2), so they take the finish's suffix
+# before anything is extracted. Extraction drops the router's patches from
+# every wire, so the database is written first and the session ends.
+if {$closure_step eq "extract"} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename [$inst getName]_cell
+      incr renamed
+    }
   }
-}
-
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-proc extract_spef {name} {
-  global platform_dir top_dir
+  puts "Instances renamed apart from nets of the same name: $renamed"
+  write_db $top_dir/7_3_closure_input.odb
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $top_dir/$name.spef
-}
-proc read_routed_timing {name} {
-  global top_dir
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/$name.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
-  set_propagated_clock [all_clocks]
-}
-
-# Routed parasitics of the input
-# Extraction drops the router's patches from every wire, so the input is
-# extracted by a session of its own, as in the slice's closure stage.
-if {[info exists ::env(TOP_CLOSURE_EXTRACT)]} {
-  extract_spef 7_3_closure_before
+  write_spef $top_dir/7_3_closure_before.spef
+  puts "Extraction done after [elapsed]"
   exit
 }
-exec env TOP_CLOSURE_EXTRACT=1 openroad -no_init -threads $::env(THREADS) -exit $closure_script \
-  >@ stdout 2>@ stderr
 
-# Cell placement and pin connections, to find what the ECO changed
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_3_closure_before_tw.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
+set_propagated_clock [all_clocks]
+stage_summary 7_3_closure_before
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $top_dir/7_3_closure_before_drv.rpt
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_before_hold_$corner.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_before_setup_$corner.rpt
+}
+puts "Routed timing read after [elapsed]"
+
+# Cell placement and pin connections, to find what the repair changed
 proc design_state {block} {
   set cells [dict create]
   set pins  [dict create]
@@ -76,12 +104,6 @@ proc design_state {block} {
   return [dict create cells $cells pins $pins]
 }
 
-read_routed_timing 7_3_closure_before
-stage_summary 7_3_closure_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $top_dir/7_3_closure_before_drv.rpt
-puts "Routed timing read after [elapsed]"
-
 # Global routing follows the edits from here on, with the route stage's
 # layer reserve.
 set_global_routing_layer_adjustment M2-M7 0.10
@@ -89,18 +111,146 @@ global_route -start_incremental
 set before [design_state $block]
 
 # ------------------------------------------------------------------------------
-# Timing repair
+# Slice inputs
 # ------------------------------------------------------------------------------
 
-# Slew and load first, with the scan enable released from its case analysis
-# as in the clock-tree stage, then hold with the delay cells. Setup is left to
-# the threshold swaps of the next stage, which need no new wires.
+# The slice's timing view gives each input one setup and one hold value
+# (write_timing_model's scalar constraints), taken at an ideal transition at
+# the pin. A slow edge makes the slice's first input buffer slower than the
+# view says: u_config_crossing.dest_data[6] into slice 5 met setup by -9.3 ps
+# on the view and -63.2 ps in flat timing, with 222 ps of slew at the pin
+# (runs TW3 and Z3), about 0.24 ps for each ps of slew. A buffer at the pin
+# costs about 25 ps at SS, so each input over 100 ps of slew at SS, where the
+# view's error reaches that much, gets one, with the rest of its net left as
+# it is. The transitions run to 300 ps on 2,076 such pins (Z3: 133 over
+# 100 ps). The setup repair below keeps these buffers.
+set slice_input_limit 100.0
+set slice_input_cells 0
+foreach cell [get_cells -filter "ref_name == twc_slice"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slice_input_limit} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name slice_input_$slice_input_cells -net_name slice_input_$slice_input_cells
+    incr slice_input_cells
+  }
+}
+puts "Slice inputs over $slice_input_limit ps of slew at SS: $slice_input_cells buffers at their pins"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Slew, with the scan enable released from its case analysis: the
+# global-route stage repairs under it, and the enable's inverted tree kept a
+# 462 um net at 972 ps of slew (run V10).
+# repair_design does not serve here. With the SPEF read, the nets that it
+# makes have no parasitics (EST-0027, wire load models, which the kit leaves
+# empty), so it took its new 288 um nets for free and drove them with BUFx2:
+# 772 ps of slew after routing (run Z5). With placement estimates under the
+# SPEF it judged the routed nets by those estimates and left 448 ps on a
+# 220 um net of M2 to M4 (trial on Z5's input). Each pin over the limit less
+# 30 ps at SS is mended here instead: the pins of one net that break it get
+# repeaters on the straight line from the driver, one every 150 um of
+# Manhattan distance and at least one, the last taking those pins.
+proc slew_pins {limit file} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -digits 1 > $file
+  set_max_transition 320 [current_design]
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return $pins
+}
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+set loads_by_net [dict create]
+foreach name [slew_pins 290 $top_dir/7_3_closure_slew_before.rpt] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend loads_by_net [[$iterm getNet] getName] [list $pin $iterm]
+}
+set slew_cells 0
+dict for {net_name entries} $loads_by_net {
+  set net [$block findNet $net_name]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "Slew: $net_name is a clock net, left to the tree"
+    continue
+  }
+  set iterms [lmap entry $entries { lindex $entry 1 }]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} {
+    puts "Slew: $net_name has no cell driver, left"
+    continue
+  }
+  lassign [pin_point $driver] dx dy
+  set px 0.0
+  set py 0.0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    set px [expr {$px + $x / [llength $iterms]}]
+    set py [expr {$py + $y / [llength $iterms]}]
+  }
+  set length [expr {abs($px - $dx) + abs($py - $dy)}]
+  set count [expr {max(1, int(ceil($length / 150.0)) - 1)}]
+  set loads [lmap entry $entries { lindex $entry 0 }]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set f [expr {double($k) / ($count + 1)}]
+    set name slew_repeater_$slew_cells
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {$dx + $f * ($px - $dx)}] [expr {$dy + $f * ($py - $dy)}]] \
+      -buffer_name $name -net_name $name
+    set loads [get_pins $name/A]
+    incr slew_cells
+  }
+  puts [format "Slew: %s, %d pins %.0f um from the driver: %d repeaters" $net_name [llength $iterms] $length $count]
+}
 set_case_analysis 0 [get_ports scan_en]
+puts "Slew repair: $slew_cells repeaters after [elapsed]"
+
+# Hold in the functional view, then in shift mode's view with the scan enable
+# free (top_shift_hold.tcl), with the delay cells. Setup is kept: a hold
+# buffer goes only where setup keeps 10 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -setup_margin 0
-puts "Repair done after [elapsed]"
+repair_timing -hold -hold_margin 8 -setup_margin 10
+shift_hold_view 1
+repair_timing -hold -hold_margin 8 -setup_margin 10
+shift_hold_view 0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+puts "Hold repair done after [elapsed]"
+
+# Setup by sizing, threshold and pin swaps only: a buffer or a clone that the
+# repair adds has no parasitics in this session (see the slew repair above),
+# so its effect would be misjudged. The swap stage after this one takes what
+# is left by threshold swaps on the routed result.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+puts "Setup repair done after [elapsed]"
+stage_summary 7_3_closure_repaired
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $top_dir/7_3_closure_repaired_drv.rpt
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_repaired_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_repaired_hold_$corner.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -109,7 +259,6 @@ puts "Repair done after [elapsed]"
 # New cells over a slice move to the nearest band first, and only new and
 # resized cells may move.
 move_into_bands
-
 set locked {}
 dict for {name state} [dict get $before cells] {
   set inst [$block findInst $name]
@@ -123,18 +272,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Cells kept from resizing refuse every new connection while they are
+# dont_touch (ODB-0369): they are released for the supplies' connection.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { lappend kept $inst }
+}
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
 
 # ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
 
-# A net is routed again when one of its pins was connected, disconnected or
-# moved, or belongs to a cell that was added, resized or moved.
+# A net changed when one of its pins was connected, disconnected or moved,
+# or belongs to a cell that was added, resized or moved. Its wire goes before
+# the incremental global route, which gives it new guides.
 set after [design_state $block]
 set changed_nets [dict create]
 set inserted 0
 set resized  0
+set moved    0
 dict for {name state} [dict get $after cells] {
   if {![dict exists $before cells $name]} {
     incr inserted
@@ -142,6 +302,8 @@ dict for {name state} [dict get $after cells] {
     continue
   } elseif {[lindex [dict get $before cells $name] 0] ne [lindex $state 0]} {
     incr resized
+  } else {
+    incr moved
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -177,8 +339,9 @@ foreach name [dict keys $changed_nets] {
   }
   incr unrouted
 }
-puts [format "ECO cells             %d inserted, %d resized, %d removed, %d nets to route" \
-  $inserted $resized $removed $unrouted]
+puts [format "ECO cells             %d inserted, %d resized, %d moved, %d removed" \
+  $inserted $resized $moved $removed]
+puts [format "ECO nets              %d changed" $unrouted]
 
 # ------------------------------------------------------------------------------
 # Incremental route
@@ -186,106 +349,43 @@ puts [format "ECO cells             %d inserted, %d resized, %d removed, %d nets
 
 set congestion_report $top_dir/7_3_closure_congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
-puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
-
-# The router can stop on a pin without an access point (DRT-1231), named only
-# in its log. The nets of the cells within 2 um of the pin's cell lose their
-# wires too, and the router runs again. Routing the whole top again instead
-# left 9,221 faults after five passes (run Z1).
-proc find_named {kind name} {
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set object [$::block find$kind $candidate]
-    if {$object ne "NULL"} { return $object }
-  }
-  return "NULL"
-}
-set bin [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins $bx,$by $inst
-    }
-  }
-}
-proc neighbour_nets {inst} {
-  set box [$inst getBBox]
-  set reach [expr {2 * $::dbu}]
-  set found {}
-  for {set bx [expr {([$box xMin] - $reach) / $::bin}]} {$bx <= ([$box xMax] + $reach) / $::bin} {incr bx} {
-    for {set by [expr {([$box yMin] - $reach) / $::bin}]} {$by <= ([$box yMax] + $reach) / $::bin} {incr by} {
-      if {![dict exists $::bins $bx,$by]} continue
-      foreach other [dict get $::bins $bx,$by] {
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-          set type [$net getSigType]
-          if {$type eq "POWER" || $type eq "GROUND"} continue
-          lappend found $net
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
+set overflow [marker_count $congestion_report]
+puts "Global route overflow: $overflow gcells after [elapsed]"
+if {$overflow} {
+  error "incremental global route leaves $overflow congested gcells"
 }
 
-# tee takes the command as a list: in braces, its variables were passed
-# unsubstituted. The pass count is capped as in the route stage.
-set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
+# Detailed route
+# Routed incrementally, around the changed nets only, the top stopped on a
+# pin without an access point (DRT-1231, an untouched scan flop's SE pin);
+# with the nets of its neighbours unrouted too, the router stalled at 518
+# faults from its fourth pass to its thirtieth, mostly shorts between new and
+# kept wires at gcell edges in the north band (run Z3). Every signal and
+# clock wire is therefore taken off, the guides kept (the changed nets' from
+# the incremental global route above, the trunk's from the route stage), and
+# the top is routed again whole with the route stage's pass count.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "Wires taken off $cleared nets; guides kept"
+set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 30}]
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt
 set drc_report $top_dir/7_3_closure_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $top_dir/7_3_closure_route_$attempt.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route \
-        -output_drc $drc_report \
-        -drc_report_iter_step 5 \
-        -droute_end_iter $end_iter \
-        -verbose 1]
-  } message]
-  if {!$failed} break
-  if {$attempt == 4 || ![string match *1231* $message]} {
-    error $message
-  }
-  set stream [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set freed 0
-  foreach {line word} $pins {
-    set iterm [find_named ITerm $word]
-    if {$iterm eq "NULL"} continue
-    foreach net [neighbour_nets [$iterm getInst]] {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  puts "Pin access failed on [expr {[llength $pins] / 2}] pins: $freed more nets lose their wires (attempt $attempt)"
-  if {!$freed} {
-    error "pin access failed on pins whose neighbours have no wire left: $message"
-  }
-}
+detailed_route \
+  -output_drc $drc_report \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $end_iter \
+  -verbose 1
 check_antennas -report_file $top_dir/7_3_closure_antenna.rpt
-set violations [marker_count $drc_report]
-puts "Detailed route violations: $violations after [elapsed]"
+puts "Detailed route violations: [marker_count $drc_report] after [elapsed]"
 
 write_db $top_dir/7_3_closure.odb
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-extract_spef 7_3_closure
-read_routed_timing 7_3_closure
-stage_summary 7_3_closure
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-    -fields {fanout cap slew} -digits 1 > $top_dir/7_3_closure_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $top_dir/7_3_closure_drv.rpt
-puts [format "ECO cells             %d inserted, %d resized, %d removed" $inserted $resized $removed]
+puts [format "ECO cells             %d inserted, %d resized, %d moved, %d removed" \
+  $inserted $resized $moved $removed]
 puts "Closure stage done after [elapsed]"

@@ -2,14 +2,14 @@
 # top_eco.tcl: last setup and hold misses by threshold swaps
 # ------------------------------------------------------------------------------
 
-# The routed top's closure by repair and incremental routing lost pin access
-# (DRT-1231) and, routed again whole, left 9,221 faults (run Z1). A swap
-# between the kit's threshold flavours keeps a cell's footprint and pin
-# shapes, so the wiring stays as it is and only the GDS changes.
+# The closure stage before this one repairs with new cells and routes their
+# nets again. What it leaves is taken here by swaps between the kit's
+# threshold flavours, which keep a cell's footprint and pin shapes, so the
+# wiring stays as it is and only the GDS changes.
 
 set eco_step $::env(TOP_ECO_STEP)
 source [file join [file dirname [info script]] top_setup.tcl]
-set eco_input [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "7_2_route_repair.odb"}]
+set eco_input [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "7_3_closure.odb"}]
 read_db $top_dir/[expr {$eco_step eq "report" ? "7_4_eco.odb" : $eco_input}]
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
@@ -36,8 +36,12 @@ puts "Instances renamed apart from nets of the same name: $renamed"
 
 # Parasitics
 # Extraction drops the router's patches from the database, so it runs in a
-# session of its own (TOP_ECO_STEP = extract) and the swaps read its SPEF.
+# session of its own (TOP_ECO_STEP = extract), after the renamed input is
+# written for the trunk's width-scaled rebuild (spef_trunk_width.py, run by
+# the make rule), and the swaps read the rebuilt SPEF. The kit's rules give
+# the 0.16 um trunk five times its resistance (see top_closure.tcl).
 if {$eco_step eq "extract"} {
+  write_db $top_dir/7_4_eco_input.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $top_dir/7_4_eco_before.spef
@@ -45,7 +49,7 @@ if {$eco_step eq "extract"} {
   exit
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/7_4_eco_before.spef
+  read_spef -corner $corner $top_dir/7_4_eco_before_tw.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/ohrid_twc_func.sdc
