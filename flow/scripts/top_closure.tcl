@@ -154,7 +154,7 @@ puts "Slice inputs over $slice_input_limit ps of slew at SS: $slice_input_cells 
 # SPEF it judged the routed nets by those estimates and left 448 ps on a
 # 220 um net of M2 to M4 (trial on Z5's input). Each pin over the limit less
 # 30 ps at SS is mended here instead: the pins of one net that break it get
-# repeaters on the straight line from the driver, one every 150 um of
+# repeaters on an L-shaped path from the driver, one every 150 um of
 # Manhattan distance and at least one, the last taking those pins.
 proc slew_pins {limit file} {
   set_max_transition $limit [current_design]
@@ -169,6 +169,35 @@ proc slew_pins {limit file} {
   }
   close $stream
   return $pins
+}
+# The slices' row, which holds no cell of the top: west, east and north
+# edges in um
+set slice_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "twc_slice"} continue
+  set box [$inst getBBox]
+  if {$slice_row eq ""} {
+    set slice_row [list [$box xMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $slice_row w e t
+    set slice_row [list [expr {min($w, [$box xMin])}] [expr {max($e, [$box xMax])}] [expr {max($t, [$box yMax])}]]
+  }
+}
+set slice_row [lmap v $slice_row { expr {$v / double($dbu)} }]
+# insert_buffer appends a number to the name that it is given, so the new
+# buffer is found as the driver of a pin that it took.
+proc new_buffer_input {load} {
+  set net [[sta::sta_to_db_pin $load] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/A]
+    }
+  }
+  error "no driver on the net of [get_full_name $load]"
+}
+proc over_slices {x y} {
+  lassign $::slice_row west east top
+  expr {$x > $west && $x < $east && $y < $top}
 }
 proc pin_point {iterm} {
   set box [$iterm getBBox]
@@ -206,16 +235,32 @@ dict for {net_name entries} $loads_by_net {
     set px [expr {$px + $x / [llength $iterms]}]
     set py [expr {$py + $y / [llength $iterms]}]
   }
-  set length [expr {abs($px - $dx) + abs($py - $dy)}]
+  # The path turns once, at the corner that lies outside the slice row, so
+  # that the repeaters stand in the bands: a straight line from the west
+  # column to the north band crosses the slices, and repeaters placed on it
+  # were moved to the bands' edges and left 561 ps (run Z6).
+  set corner [list $dx $py]
+  if {[over_slices $dx $py] && ![over_slices $px $dy]} {
+    set corner [list $px $dy]
+  }
+  lassign $corner cx cy
+  set first  [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set length [expr {$first + abs($px - $cx) + abs($py - $cy)}]
   set count [expr {max(1, int(ceil($length / 150.0)) - 1)}]
   set loads [lmap entry $entries { lindex $entry 0 }]
   for {set k $count} {$k >= 1} {incr k -1} {
-    set f [expr {double($k) / ($count + 1)}]
+    set along [expr {$length * $k / ($count + 1)}]
+    if {$along <= $first && $first > 0} {
+      set f [expr {$along / $first}]
+      set location [list [expr {$dx + $f * ($cx - $dx)}] [expr {$dy + $f * ($cy - $dy)}]]
+    } else {
+      set f [expr {($along - $first) / ($length - $first)}]
+      set location [list [expr {$cx + $f * ($px - $cx)}] [expr {$cy + $f * ($py - $cy)}]]
+    }
     set name slew_repeater_$slew_cells
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
-      -location [list [expr {$dx + $f * ($px - $dx)}] [expr {$dy + $f * ($py - $dy)}]] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location $location \
       -buffer_name $name -net_name $name
-    set loads [get_pins $name/A]
+    set loads [new_buffer_input [lindex $loads 0]]
     incr slew_cells
   }
   puts [format "Slew: %s, %d pins %.0f um from the driver: %d repeaters" $net_name [llength $iterms] $length $count]
@@ -240,6 +285,96 @@ puts "Hold repair done after [elapsed]"
 # is left by threshold swaps on the routed result.
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 puts "Setup repair done after [elapsed]"
+
+# Useful skew
+# A flip-flop whose data still arrives late, where its own hold and the paths
+# that it launches have room, is clocked later by delay buffers between its
+# leaf clock net and its clock pin. The mesh setup unit's read_address[28] to
+# [31] missed by up to 27.4 ps after the route and the swaps, launched from
+# request_left[3], which the tree clocks 103 ps after them; their hold at FF
+# kept 42 ps and the paths that they launch 439 ps (run X9). The aim is 20 ps
+# over the miss, since the route cost these paths 10 to 25 ps against this
+# estimate (Z5: -15.0 ps here, -29.0 ps after route and swaps). Each
+# BUFx2 is counted at 20 ps at SS and 12 ps at FF; a delay is taken only if
+# the data pin's hold keeps 10 ps and the launched paths 50 ps, and it may
+# not exceed 60 ps.
+# The paths' endpoints and slacks are read first: a pin's slack query updates
+# timing and leaves the path objects dangling (a crash in Path::vertex).
+set late {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+                -group_path_count 200 -endpoint_path_count 1] {
+  lappend late [list [get_property $path endpoint] [get_property $path slack]]
+}
+set candidates {}
+foreach entry $late {
+  lassign $entry pin slack
+  set cell [get_cells -of_objects $pin]
+  if {$cell eq "" || [get_property $pin direction] ne "input"} continue
+  set ref [get_property $cell ref_name]
+  if {![string match SDFH* $ref] && ![string match DFF* $ref]} continue
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {[llength $clock_pin] != 1} continue
+  set need [expr {20.0 - $slack}]
+  set launched 1e9
+  foreach q [get_pins -of_objects $cell -filter "direction == output"] {
+    set launched [expr {min($launched, [get_property $q slack_max])}]
+  }
+  lappend candidates [list $pin $cell $clock_pin $need $launched [get_property $pin slack_min]]
+}
+set skew_groups [dict create]
+set skew_scan_inputs {}
+foreach entry $candidates {
+  lassign $entry pin cell clock_pin need launched hold
+  set buffers [expr {int(ceil($need / 20.0))}]
+  if {$buffers * 20 > 60 || $hold - $buffers * 12 < 10 || $launched - $buffers * 20 < 50} {
+    puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps: left" \
+      [get_full_name $pin] $need $hold $launched]
+    continue
+  }
+  set key [get_full_name [get_nets -of_objects $clock_pin]],$buffers
+  dict lappend skew_groups $key $clock_pin
+  foreach si [get_pins -of_objects $cell -filter "lib_pin_name == SI"] {
+    lappend skew_scan_inputs [list $si $buffers]
+  }
+  puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps: %d buffers" \
+    [get_full_name $pin] $need $hold $launched $buffers]
+}
+set skew_cells 0
+dict for {key loads} $skew_groups {
+  set buffers [lindex [split $key ,] end]
+  set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set k 0} {$k < $buffers} {incr k} {
+    set name useful_skew_$skew_cells
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name
+    set loads [new_buffer_input [lindex $loads 0]]
+    incr skew_cells
+  }
+}
+puts "Useful skew: $skew_cells delay buffers on [dict size $skew_groups] leaf clock nets"
+
+# The later clock takes the same hold room from the register's scan input in
+# shift mode (read_address[30] kept 19.6 ps there in X9). Each such scan
+# input gets one HB1 delay cell for each clock buffer, at its pin. A second
+# hold repair of the whole top here instead put a delay on axis_tready's
+# fanout and left setup at -106.5 ps (run Z7, stopped).
+set skew_hold_cells 0
+foreach entry $skew_scan_inputs {
+  lassign $entry si buffers
+  set box [[sta::sta_to_db_pin $si] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set loads [list $si]
+  for {set k 0} {$k < $buffers} {incr k} {
+    set name skew_scan_hold_$skew_hold_cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name
+    set loads [new_buffer_input [lindex $loads 0]]
+    incr skew_hold_cells
+  }
+}
+puts "Useful skew: $skew_hold_cells delay cells at the scan inputs"
+
 stage_summary 7_3_closure_repaired
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
