@@ -290,9 +290,11 @@ puts "Setup repair done after [elapsed]"
 # A flip-flop whose data still arrives late, where its own hold and the paths
 # that it launches have room, is clocked later by delay buffers between its
 # leaf clock net and its clock pin. The mesh setup unit's read_address[28] to
-# [31] missed by up to 27.4 ps after the route and the swaps, launched from
-# request_left[3], which the tree clocks 103 ps after them; their hold at FF
-# kept 42 ps and the paths that they launch 439 ps (run X9). The aim is 20 ps
+# [31] missed by up to 27.4 ps after the route and the swaps, on paths from
+# request_left[3] through the fetch engine; their hold at FF kept 42 ps and
+# the paths that they launch 439 ps (run X9). The step does not yet keep a
+# register within the tree's range: on Z8 the three that it delayed came
+# last, and the hierarchy's skew rose to 106.3 ps (TW5). The aim is 20 ps
 # over the miss, since the route cost these paths 10 to 25 ps against this
 # estimate (Z5: -15.0 ps here, -29.0 ps after route and swaps). Each
 # BUFx2 is counted at 20 ps at SS and 12 ps at FF; a delay is taken only if
