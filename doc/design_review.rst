@@ -104,9 +104,9 @@ passes on the design, and the run records hold the results.
        signed-off run W5. The routed top dropped 4.26% on VDD (29.8 mV at the
        die's north edge) in its first whole run (V2), in its top row of
        cells. With the rows within 0.8 um of the north edge left empty, it
-       drops 1.31% on VDD and 1.70% on VSS (run V8; V11 on the present
-       build: 1.315% and 1.696%), and the worst rail summed over both levels
-       is 2.142% (runs H4 and H5), within 3%.
+       drops 1.31% on VDD and 1.70% on VSS (run V8; V11 on N9: 1.315% and
+       1.696%; V12 after the closure stage: worst rail 1.696%), and the
+       worst rail summed over both levels is 2.142% (run H6), within 3%.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and
@@ -139,9 +139,12 @@ passes on the design, and the run records hold the results.
        setup region crowded by hold buffers rather than in the band's wiring
        (run D5). With the clock trunk's own guides and up to 31 passes, the
        rebuilt top routes without a fault (run D10) and passes routing, DRC
-       and LVS in sign-off (run V8). The present build, with hold repair in
-       shift mode, leaves 2 faults by the west edge after 30 passes (run
-       D11), and passes DRC and LVS (run V10).
+       and LVS in sign-off (run V8). The build with hold repair in shift
+       mode left 2 faults by the west edge after 30 passes (run D11). The
+       closure stage on it routes the top again whole on the kept guides,
+       without a fault after 21 to 24 passes (runs Z5, Z6, Z8), and sign-off
+       passes routing, DRC and LVS on Z6's finish (run V12) and routing and
+       LVS on Z8's (run V13).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -163,11 +166,14 @@ passes on the design, and the run records hold the results.
        signed-off slice clocks its registers at 270.0 to 322.5 ps (run X1).
        The trunk is routed 0.16 um wide. Signoff's extraction gives it the
        resistance of a 0.032 um wire, because the kit's rules hold one width
-       a layer, and reads 532.3 to 709.7 ps with 177.4 ps of skew (run H5).
-       With the trunk's resistance scaled by its width the tree meets both
-       limits, 482.4 to 569.7 ps with 87.3 ps of skew, and every port
-       register stays within 44.4 ps of the mean (run TW3). The finding
-       stays open until signoff's parasitics agree.
+       a layer, and reads 532.3 to 709.7 ps with 177.4 ps of skew (run H5),
+       532.5 to 701.5 ps with 169.0 ps after the closure stage (H6). With
+       the trunk's resistance scaled by its width the tree met both limits,
+       482.4 to 569.7 ps with 87.3 ps of skew (run TW3), 476.6 to 569.2 ps
+       with 92.6 ps after the closure stage Z6 (TW4); after Z8, whose useful
+       skew clocks three registers of the mesh setup unit 44 ps after their
+       leaf, it reads 478.5 to 584.8 ps with 106.3 ps (TW5). The finding
+       stays open.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows
