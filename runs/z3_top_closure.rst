@@ -290,12 +290,13 @@ earliest 28.3 ps before the mean at SS and 25.1 ps at FF.
 The crossing into slice 5 now arrives at the slice pin with 25 ps of slew
 (slice_input_11217295, a BUFx2 SLVT), yet flat timing reads it 20 ps or
 more worse than the top (which meets setup after X10). Inside the slice
-the path takes 165.2 ps through five buffers to layer_width_q[9], whose
-clock comes 251 ps after the slice pin. Flat timing derates those cells,
+the path takes 165.2 ps through six buffers to layer_width_q[9], whose
+clock comes about 250 ps after the slice pin. Flat timing derates those cells,
 wires and that clock by the SDC's 5%, about 8 ps late on the data and
 13 ps early on the clock; the slice's view gives the pin one scalar setup
-value without them. The gap is the derate of the slice's inside, which
-the top cannot see through the view.
+value without them. By this estimate, which no run has measured, the gap
+is the derate of the slice's inside, which the top cannot see through the
+view.
 
 Scan shift on N12 (``make check-scan-shift-ohrid_twc``): 29 chains,
 12,415 flops, pass, with the six delay cells at the skewed registers'

@@ -150,9 +150,9 @@ Open, each with its figure in `signoff/pending`:
   that the closure put at a slice pin;
 - flat timing across the hierarchy (H6, TW4, TW5): on width-scaled
   parasitics the configuration crossing into slice 5 still misses setup
-  (-17.0 ps on N12, 8 endpoints), because the slice's scalar timing view
-  leaves out the SDC's derates inside the slice (about 20 ps on this
-  path); the buffers at the slice inputs removed the slew part of the
+  (-17.0 ps on N12, 8 endpoints), where the top reads it met; by estimate
+  (not measured) the gap is the SDC's derates inside the slice, about 20 ps
+  on this path, which the slice's scalar timing view leaves out; the buffers at the slice inputs removed the slew part of the
   error (-63.2 ps before them, TW3);
 - the whole sign-off run has not been repeated on N12: V12 judged N11
   whole, and V13 left out lock, design, bench, coverage, mutants, drc,
