@@ -55,7 +55,8 @@ TW5 from those of `13f2d90`; the flow scripts at the README's commit differ
 from them only in comments. `runs/signoff.csv` holds
 V12's figures. Each figure names its run; `runs/runs.rst` lists every run.
 CI (`make ci`) passed 10 of 10 steps in a fresh clone with an empty HOME,
-in 19.0 minutes on `f08d67e` (CI12).
+in 19.0 minutes on `f08d67e` (CI12) and in 18.0 minutes on `8d391de`
+(CI13), whose later commits change only records.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
