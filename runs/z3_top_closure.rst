@@ -128,7 +128,7 @@ Diagnosis of the slew: repair_design, on a database whose parasitics come
 from a SPEF, has none for the nets that it makes (EST-0027, "no estimated
 parasitics. Using wire load models", and the kit's libraries have no wire
 load). It split the scan enable's 462 um net into pieces and drove a 288 um
-piece with a BUFx2 (wire17333). A trial on Z5's input with placement
+piece with a BUFx2 (wire17333). A trial on Z5's input (Q5) with placement
 estimates loaded under the SPEF left the routed nets to those estimates:
 repair_design then added 8 buffers for 43 pins and left wire14780/A at
 448 ps on a 220 um net that runs on M2 to M4.
@@ -195,7 +195,7 @@ Both start from D11 with the scripts of Z6 changed in three ways:
   hold room from it in shift mode (read_address[30] kept 19.6 ps there on
   X9).
 
-A trial of the useful-skew step on X9's database crashed OpenROAD
+A trial of the useful-skew step on X9's database (Q6) crashed OpenROAD
 (Path::vertex) when a pin's slack was read while path objects from
 find_timing_paths were still held; the step now reads all endpoints and
 slacks first.
@@ -281,7 +281,7 @@ TW5 (``check-trunk-width`` on V13 and W7): clock insertion 478.5 to
 later for setup now come last: on X10's width-scaled parasitics their
 clock arrives at 635.4 to 635.6 ps (late, with the SDC's derate), their
 leaf's other registers at 591.5 to 592.2 ps, and the next latest register
-of the top at 611.2 ps (a probe on X10). Flat timing: setup -17.0 ps at
+of the top at 611.2 ps (probe Q7 on X10). Flat timing: setup -17.0 ps at
 SS (8 endpoints, all from u_config_crossing.dest_data into slice 5's
 layer_width_q), hold +7.7 ps at SS and +2.3 ps at FF; shift mode at SS
 passes, and at FF hold +2.3 ps. Port skew passes at SS and FF, 0 of 421 port registers over, the
@@ -298,7 +298,7 @@ value without them. By this estimate, which no run has measured, the gap
 is the derate of the slice's inside, which the top cannot see through the
 view.
 
-Scan shift on N12 (``make check-scan-shift-ohrid_twc``): 29 chains,
+Scan shift on N12, SC1 (``make check-scan-shift-ohrid_twc``): 29 chains,
 12,415 flops, pass, with the six delay cells at the skewed registers'
 scan inputs.
 
