@@ -111,36 +111,6 @@ global_route -start_incremental
 set before [design_state $block]
 
 # ------------------------------------------------------------------------------
-# Slice inputs
-# ------------------------------------------------------------------------------
-
-# The slice's timing view gives each input one setup and one hold value
-# (write_timing_model's scalar constraints), taken at an ideal transition at
-# the pin. A slow edge makes the slice's first input buffer slower than the
-# view says: u_config_crossing.dest_data[6] into slice 5 met setup by -9.3 ps
-# on the view and -63.2 ps in flat timing, with 222 ps of slew at the pin
-# (runs TW3 and Z3), about 0.24 ps for each ps of slew. A buffer at the pin
-# costs about 25 ps at SS, so each input over 100 ps of slew at SS, where the
-# view's error reaches that much, gets one, with the rest of its net left as
-# it is. The transitions run to 300 ps on 2,076 such pins (Z3: 133 over
-# 100 ps). The setup repair below keeps these buffers.
-set slice_input_limit 100.0
-set slice_input_cells 0
-foreach cell [get_cells -filter "ref_name == twc_slice"] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin is_clock]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slice_input_limit} continue
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -buffer_name slice_input_$slice_input_cells -net_name slice_input_$slice_input_cells
-    incr slice_input_cells
-  }
-}
-puts "Slice inputs over $slice_input_limit ps of slew at SS: $slice_input_cells buffers at their pins"
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -205,9 +175,20 @@ proc pin_point {iterm} {
 }
 unset_case_analysis [get_ports scan_en]
 set loads_by_net [dict create]
+# A report's pin name is looked up with its brackets escaped, and a slice's
+# bus pin, which that does not find, as it stands: the escaped lookup alone
+# dropped g_slice[3].u_slice/coord_data[2] at 302.5 ps, which kept 324.3 ps
+# after route (runs Z8 and V13).
 foreach name [slew_pins 290 $top_dir/7_3_closure_slew_before.rpt] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+      puts "Slew: pin $name not found"
+      continue
+    }
+  }
+  if {[get_property $pin direction] ne "input"} continue
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend loads_by_net [[$iterm getNet] getName] [list $pin $iterm]
 }
@@ -268,6 +249,39 @@ dict for {net_name entries} $loads_by_net {
 set_case_analysis 0 [get_ports scan_en]
 puts "Slew repair: $slew_cells repeaters after [elapsed]"
 
+# ------------------------------------------------------------------------------
+# Slice inputs
+# ------------------------------------------------------------------------------
+
+# The slice's timing view gives each input one setup and one hold value
+# (write_timing_model's scalar constraints), taken at an ideal transition at
+# the pin. A slow edge makes the slice's first input buffer slower than the
+# view says: u_config_crossing.dest_data[6] into slice 5 met setup by -9.3 ps
+# on the view and -63.2 ps in flat timing, with 222 ps of slew at the pin
+# (runs TW3 and Z3), about 0.24 ps for each ps of slew. A buffer at the pin
+# costs about 25 ps at SS, so each input over 100 ps of slew at SS, where the
+# view's error reaches that much, gets one, with the rest of its net left as
+# it is. The transitions run to 300 ps on 2,076 such pins (Z3: 133 over
+# 100 ps). The setup repair below keeps these buffers.
+# This comes after the slew repair, which looks at the slice pins' own
+# transitions: a buffer put at a slice pin takes the pin out of its net's
+# parasitics, so that its own input reads a fast edge in this session.
+set slice_input_limit 100.0
+set slice_input_cells 0
+foreach cell [get_cells -filter "ref_name == twc_slice"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slice_input_limit} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name slice_input_$slice_input_cells -net_name slice_input_$slice_input_cells
+    incr slice_input_cells
+  }
+}
+puts "Slice inputs over $slice_input_limit ps of slew at SS: $slice_input_cells buffers at their pins"
+
 # Hold in the functional view, then in shift mode's view with the scan enable
 # free (top_shift_hold.tcl), with the delay cells. Setup is kept: a hold
 # buffer goes only where setup keeps 10 ps.
@@ -283,7 +297,18 @@ puts "Hold repair done after [elapsed]"
 # repair adds has no parasitics in this session (see the slew repair above),
 # so its effect would be misjudged. The swap stage after this one takes what
 # is left by threshold swaps on the routed result.
+# The slice's timing view is written without the SDC's derates inside the
+# slice, so a path into a slice reads longer in flat timing than on the
+# view: on the configuration crossing into slice 5, 5% of the slice's clock
+# insertion from its pin (about 274 ps, 13.7 ps early) and of the data path
+# from the pin to its register (157 ps, 7.9 ps late), 22 ps in all, where the
+# view read +3.4 ps and flat timing -17.0 ps (runs X10 and TW5). Paths into
+# the slices are therefore repaired to 22 ps more, as setup uncertainty on the
+# slices' clock pins over the SDC's 27 ps; the swap stage does the same.
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == twc_slice"] -filter "is_clock"]
+set_clock_uncertainty -setup [expr {27 + 22}] $slice_clock_pins
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+unset_clock_uncertainty -setup $slice_clock_pins
 puts "Setup repair done after [elapsed]"
 
 # Useful skew
@@ -292,14 +317,18 @@ puts "Setup repair done after [elapsed]"
 # leaf clock net and its clock pin. The mesh setup unit's read_address[28] to
 # [31] missed by up to 27.4 ps after the route and the swaps, on paths from
 # request_left[3] through the fetch engine; their hold at FF kept 42 ps and
-# the paths that they launch 439 ps (run X9). The step does not yet keep a
-# register within the tree's range: on Z8 the three that it delayed came
-# last, and the hierarchy's skew rose to 106.3 ps (TW5). The aim is 20 ps
-# over the miss, since the route cost these paths 10 to 25 ps against this
-# estimate (Z5: -15.0 ps here, -29.0 ps after route and swaps). Each
-# BUFx2 is counted at 20 ps at SS and 12 ps at FF; a delay is taken only if
-# the data pin's hold keeps 10 ps and the launched paths 50 ps, and it may
-# not exceed 60 ps.
+# the paths that they launch 439 ps (run X9). The aim is 20 ps over the miss,
+# since the route cost these paths 10 to 25 ps against this estimate (Z5:
+# -15.0 ps here, -29.0 ps after route and swaps). Each BUFx2 is counted at
+# 20 ps at SS and 12 ps at FF; a delay is taken only if the data pin's hold
+# keeps 10 ps and the launched paths 50 ps, and it may not exceed 60 ps.
+# A delayed register stays within the tree's range: its clock may not arrive
+# after the top's latest register, each buffer counted at 26 ps in the
+# arrival that the bound reads (two took 51.6 ps there on Z8's routed
+# result). Without that bound, Z8's three delayed registers
+# came 44 ps after their leaf, the last of the tree, and the hierarchy's
+# skew rose from 92.6 to 106.3 ps (TW4, TW5). A register with less room
+# takes fewer buffers than it needs, or none.
 # The paths' endpoints and slacks are read first: a pin's slack query updates
 # timing and leaves the path objects dangling (a crash in Path::vertex).
 set late {}
@@ -307,6 +336,14 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
                 -group_path_count 200 -endpoint_path_count 1] {
   lappend late [list [get_property $path endpoint] [get_property $path slack]]
 }
+set tree_late 0.0
+foreach clock_pin [get_pins -hierarchical */CLK] {
+  set ref [get_property [get_cells -of_objects $clock_pin] ref_name]
+  if {![string match SDFH* $ref] && ![string match DFF* $ref]} continue
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $tree_late} { set tree_late $arrival }
+}
+puts [format "Useful skew: the top's latest register clock arrives at %.1f ps" $tree_late]
 set candidates {}
 foreach entry $late {
   lassign $entry pin slack
@@ -321,16 +358,17 @@ foreach entry $late {
   foreach q [get_pins -of_objects $cell -filter "direction == output"] {
     set launched [expr {min($launched, [get_property $q slack_max])}]
   }
-  lappend candidates [list $pin $cell $clock_pin $need $launched [get_property $pin slack_min]]
+  set room [expr {$tree_late - [get_property $clock_pin arrival_max_rise]}]
+  lappend candidates [list $pin $cell $clock_pin $need $launched [get_property $pin slack_min] $room]
 }
 set skew_groups [dict create]
 set skew_scan_inputs {}
 foreach entry $candidates {
-  lassign $entry pin cell clock_pin need launched hold
-  set buffers [expr {int(ceil($need / 20.0))}]
-  if {$buffers * 20 > 60 || $hold - $buffers * 12 < 10 || $launched - $buffers * 20 < 50} {
-    puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps: left" \
-      [get_full_name $pin] $need $hold $launched]
+  lassign $entry pin cell clock_pin need launched hold room
+  set buffers [expr {min(int(ceil($need / 20.0)), int(floor($room / 26.0)))}]
+  if {$buffers < 1 || $buffers * 20 > 60 || $hold - $buffers * 12 < 10 || $launched - $buffers * 20 < 50} {
+    puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps, room %.1f ps: left" \
+      [get_full_name $pin] $need $hold $launched $room]
     continue
   }
   set key [get_full_name [get_nets -of_objects $clock_pin]],$buffers
@@ -338,8 +376,8 @@ foreach entry $candidates {
   foreach si [get_pins -of_objects $cell -filter "lib_pin_name == SI"] {
     lappend skew_scan_inputs [list $si $buffers]
   }
-  puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps: %d buffers" \
-    [get_full_name $pin] $need $hold $launched $buffers]
+  puts [format "Useful skew: %s needs %.1f ps, hold %.1f ps, launched %.1f ps, room %.1f ps: %d buffers" \
+    [get_full_name $pin] $need $hold $launched $room $buffers]
 }
 set skew_cells 0
 dict for {key loads} $skew_groups {

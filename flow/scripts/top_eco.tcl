@@ -167,6 +167,12 @@ proc path_cells {endpoint kind} {
 set eco_setup_margin 5
 set eco_hold_target  6
 
+# Paths into the slices keep 22 ps more, for the derates that the slice's
+# view leaves out (see the setup repair in top_closure.tcl), as setup
+# uncertainty on the slices' clock pins, through both rounds of swaps.
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == twc_slice"] -filter "is_clock"]
+set_clock_uncertainty -setup [expr {27 + 22}] $slice_clock_pins
+
 proc worst_hold {} {
   expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}
 }
@@ -288,6 +294,8 @@ foreach entry [lrange $hold_unmended 0 30] { puts "  hold left $entry" }
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
+
+unset_clock_uncertainty -setup $slice_clock_pins
 
 set swaps 0
 foreach inst [$block getInsts] {
