@@ -143,9 +143,19 @@ top-route-repair: $(TOP_DIR)/7_2_route_repair.odb
 $(TOP_DIR)/7_2_route_repair.odb: $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/top_route_repair.tcl
 	$(call top_stage,7_2_route_repair,,top_route_repair.tcl)
 
+# The closure route's last faults, routed again with the nets within 4 um
+# (top_route_repair.tcl); without a fault the database passes unchanged.
+# Z9's route left one M3 spacing fault beside a scan-enable net in the top
+# row, which the router's last passes and a repair at 1 um kept.
+TOP_FIX_MARGIN ?= 4.0
+top-fix: $(TOP_DIR)/7_3_fix.odb
+
+$(TOP_DIR)/7_3_fix.odb: $(TOP_DIR)/7_3_closure.odb $(TOP_SCRIPTS)/top_route_repair.tcl
+	$(call top_stage,7_3_fix,TOP_ROUTE_REPAIR_INPUT=7_3_closure TOP_ROUTE_REPAIR_OUTPUT=7_3_fix TOP_ROUTE_REPAIR_MARGIN=$(TOP_FIX_MARGIN),top_route_repair.tcl,$(TOP_ENV))
+
 # Threshold swaps on the closed top, which change no wire, on the same
 # width-scaled parasitics
-TOP_ECO_FROM ?= 7_3_closure
+TOP_ECO_FROM ?= 7_3_fix
 top-eco: $(TOP_DIR)/7_4_eco.odb
 
 $(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tcl \

@@ -7,9 +7,18 @@
 # run D6). Further passes of the whole router run on one core. Here only the
 # nets at the faults and their neighbours lose their wires, the global router
 # gives them new guides, and the detailed router routes them around the rest.
+#
+# TOP_ROUTE_REPAIR_INPUT names the routed database (7_route by default) and
+# its fault report (<input>_drc.rpt), TOP_ROUTE_REPAIR_OUTPUT the result
+# (7_2_route_repair), and TOP_ROUTE_REPAIR_MARGIN the reach around each
+# fault in um (1.0). The closure's route goes through here as 7_3_fix: an
+# input without a fault is written out unchanged.
 
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $top_dir/7_route.odb
+set repair_input  [expr {[info exists ::env(TOP_ROUTE_REPAIR_INPUT)] ? $::env(TOP_ROUTE_REPAIR_INPUT) : "7_route"}]
+set repair_output [expr {[info exists ::env(TOP_ROUTE_REPAIR_OUTPUT)] ? $::env(TOP_ROUTE_REPAIR_OUTPUT) : "7_2_route_repair"}]
+set repair_margin [expr {[info exists ::env(TOP_ROUTE_REPAIR_MARGIN)] ? $::env(TOP_ROUTE_REPAIR_MARGIN) : 1.0}]
+read_db $top_dir/$repair_input.odb
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
 
@@ -34,8 +43,8 @@ proc marker_count {file} {
 
 # Each fault's box, widened by the margin, takes the signal nets of every cell
 # it touches, besides the nets and cells that the report names.
-set margin [expr {round(1.0 * $dbu)}]
-set stream [open $top_dir/7_route_drc.rpt]
+set margin [expr {round($repair_margin * $dbu)}]
+set stream [open $top_dir/${repair_input}_drc.rpt]
 set report [read $stream]
 close $stream
 
@@ -101,7 +110,12 @@ foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
 }
 puts "Faults read: $faults; nets to route again: [dict size $nets] after [elapsed]"
 if {!$faults} {
-  error "no fault read from $top_dir/7_route_drc.rpt"
+  if {[regexp {violation type:} $report]} {
+    error "faults in $top_dir/${repair_input}_drc.rpt that this script does not read"
+  }
+  write_db $top_dir/$repair_output.odb
+  puts "No fault in $top_dir/${repair_input}_drc.rpt: $repair_output.odb is the input unchanged"
+  exit
 }
 
 # ------------------------------------------------------------------------------
@@ -117,7 +131,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set congestion_report $top_dir/7_2_route_repair_congestion.rpt
+set congestion_report $top_dir/${repair_output}_congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "Global route overflow: [marker_count $congestion_report] gcells after [elapsed]"
 
@@ -146,9 +160,9 @@ proc neighbour_nets {inst} {
 }
 
 set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE_END_ITER) : 8}]
-set drc_report $top_dir/7_2_route_repair_drc.rpt
+set drc_report $top_dir/${repair_output}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  set route_log $top_dir/7_2_route_repair_$attempt.log
+  set route_log $top_dir/${repair_output}_$attempt.log
   set failed [catch {
     tee -file $route_log [list detailed_route \
         -output_drc $drc_report \
@@ -179,6 +193,6 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set violations [marker_count $drc_report]
 puts "Detailed route violations: $violations after [elapsed]"
-check_antennas -report_file $top_dir/7_2_route_repair_antenna.rpt
-write_db $top_dir/7_2_route_repair.odb
+check_antennas -report_file $top_dir/${repair_output}_antenna.rpt
+write_db $top_dir/$repair_output.odb
 puts "Route repair done after [elapsed]"
