@@ -4,19 +4,19 @@ ohrid_twc,bench_cycles,26599
 ohrid_twc,bench_pairs_per_kcycle,619
 ohrid_twc,bench_workload_end_ns,23906
 ohrid_twc,bench_workload_start_ns,286
-ohrid_twc,cell_area_um2,8928.97
+ohrid_twc,cell_area_um2,8930.09
 ohrid_twc,core_area_um2,205849
 ohrid_twc,die_area_um2,206193
 ohrid_twc,excepted_endpoints,13283
 ohrid_twc,exceptions,19
-ohrid_twc,hold_slack_ns,-0.102378
+ohrid_twc,hold_slack_ns,-0.105996
 ohrid_twc,max_delays_ns,0.888
 ohrid_twc,period_ns,0.888
 ohrid_twc,power_mw,443.18
-ohrid_twc,setup_slack_ns,-0.073823
+ohrid_twc,setup_slack_ns,-0.073842
 ohrid_twc,synth_cells,38987
 ohrid_twc,timed_endpoints,67572
-ohrid_twc,wire_length_um,861393
+ohrid_twc,wire_length_um,861420
 twc_slice,bench_band_pairs_per_kcycle,596
 twc_slice,bench_cycles,26599
 twc_slice,bench_pairs_per_kcycle,619
