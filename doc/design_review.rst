@@ -144,7 +144,9 @@ passes on the design, and the run records hold the results.
        closure stage on it routes the top again whole on the kept guides,
        without a fault after 21 to 24 passes (runs Z5, Z6, Z8), and sign-off
        passes routing, DRC and LVS on Z6's finish (run V12) and routing and
-       LVS on Z8's (run V13).
+       LVS on Z8's (run V13). Z10's route left one fault in the band's top
+       row, which the route repair stage removed (run Y4); sign-off passes
+       routing, DRC and LVS on that finish (run V15).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -172,8 +174,12 @@ passes on the design, and the run records hold the results.
        482.4 to 569.7 ps with 87.3 ps of skew (run TW3), 476.6 to 569.2 ps
        with 92.6 ps after the closure stage Z6 (TW4); after Z8, whose useful
        skew clocks three registers of the mesh setup unit 44 ps after their
-       leaf, it reads 478.5 to 584.8 ps with 106.3 ps (TW5). The finding
-       stays open.
+       leaf, it reads 478.5 to 584.8 ps with 106.3 ps (TW5). The useful skew
+       now stays below the tree's latest register, and after Z10 the tree
+       reads 477.4 to 570.1 ps with 92.6 ps (TW6), within both limits; on
+       signoff's parasitics 532.6 to 705.1 ps with 172.5 ps (H7). The
+       finding stays open on signoff's reading, a tool row in the pending
+       list.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows

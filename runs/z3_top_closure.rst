@@ -307,7 +307,7 @@ Weaknesses and next steps
 
 - The useful-skew step must keep each register within the tree's range;
   on N12 it breaks the hierarchy's skew limit by 6.3 ps on width-scaled
-  parasitics (TW5).
+  parasitics (TW5). Mended in Z10 (runs/z10_top_closure.rst).
 - The setup repair in the closure keeps to sizing, since new nets have no
   parasitics in its session; buffering there needs placement estimates
   for new nets only, which the tools here do not give beside a SPEF.
@@ -319,4 +319,4 @@ Weaknesses and next steps
   matching limit at the top, and a derate margin on the slice's inputs
   would remove them.
 - The whole sign-off run has not been repeated on N12 (V13 left out drc
-  and the function group).
+  and the function group); V15 ran it whole on N13.

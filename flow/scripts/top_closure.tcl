@@ -324,8 +324,9 @@ puts "Setup repair done after [elapsed]"
 # keeps 10 ps and the launched paths 50 ps, and it may not exceed 60 ps.
 # A delayed register stays within the tree's range: its clock may not arrive
 # after the top's latest register, each buffer counted at 26 ps in the
-# arrival that the bound reads (two took 51.6 ps there on Z8's routed
-# result). Without that bound, Z8's three delayed registers
+# arrival that the bound reads: on Z8 two buffers put the registers 50 to 52 ps
+# after the arrival read here, 43 to 44 ps after their leaf's other registers
+# once routed (probe Q7). Without that bound, Z8's three delayed registers
 # came 44 ps after their leaf, the last of the tree, and the hierarchy's
 # skew rose from 92.6 to 106.3 ps (TW4, TW5). A register with less room
 # takes fewer buffers than it needs, or none.
