@@ -41,7 +41,8 @@ changes of the closure stage, made together in Z10:
   view leaves out the SDC's 5% derates inside the slice: on this path
   about 274 ps of the slice's clock insertion (13.7 ps early) and 157 ps of
   data path from its pin to layer_width_q (7.9 ps late), 22 ps in all
-  (an estimate from the path's own figures, not a measurement). The setup
+  (an estimate from the path's own figures when Z10 ran; probe Q10 later
+  measured 21.8 ps on the same crossing). The setup
   repair of the closure and the swap stage now hold paths into a slice to
   22 ps more, as setup uncertainty on the slices' clock pins (49 ps over
   the SDC's 27 ps). Probe Q8 saw it move only those paths.
@@ -170,8 +171,14 @@ TW6 (``check-trunk-width`` on V14 and W7):
   and +2.8 ps at FF, in func and shift.
 
 On the crossing's worst path the top's view reads +20.7 ps (X11) and flat
-timing -5.6 ps: the two readings differ by 26.3 ps, 4.3 ps more than the
-22 ps that the closure now keeps for the slice's inside derates. The launch
+timing -5.6 ps: the two readings differ by 26.3 ps. Probe Q10 measured the
+part of the SDC's derates inside the slice: in TW6's flat session at SS
+(func), with the derates set to 1.0 on the 48,727 cells and 49,374 nets
+inside slice 5, the path reads +14.3 ps (cells only) and +16.2 ps (cells
+and nets), so those derates cost it 21.8 ps, where the closure keeps
+22 ps. The other 4.5 ps between the two readings were not broken down;
+the view's scalar setup value at an ideal input transition, and the swap
+session's own reading of +20.7 ps, are among their possible sources. The launch
 register's clock comes at 602.4 ps and the capture register's inside slice
 5 at 484.0 ps (both with the SDC's derates), so the path starts 118 ps
 behind. Its top cells are LVT, the slice-input buffer SLVT, and the swap
@@ -188,6 +195,10 @@ widest channel 9.936 um, worst rail summed over the levels 2.142% (pass).
 SC2 (``make check-scan-shift-ohrid_twc`` on N13): 29 chains, 12,415 flops,
 pass.
 
+CI14 and CI15 (``.ci/run`` in a fresh clone with an empty HOME, on
+``5be79ba`` and ``b9ff2fa``): 10 of 10 steps pass, in 16.9 and 16.5
+minutes.
+
 Weaknesses and next steps
 =========================
 
@@ -196,10 +207,11 @@ Weaknesses and next steps
   skew is now held under the tree's latest register and gives
   read_address[29] to [31] one buffer where they asked for two; a second
   buffer would put them past the tree's end again.
-- The 22 ps margin into the slices is an estimate from one path's figures;
-  the gap on the worst path is 26.3 ps. Views with the slice's derates,
-  or a margin taken from flat timing per input, would set it from
-  measurement.
+- The 22 ps margin into the slices matches the derates' cost on the worst
+  crossing (21.8 ps, Q10), but view and flat timing differ by 4.5 ps more
+  there, not broken down.
+  Views with the slice's derates and transition tables, or a margin taken
+  from flat timing per input, would remove both.
 - The closure's route ended with one fault in Z10 where Z8 had none, and
   its cause was not found; the repair stage (7_3_fix) routes such faults
   again with their neighbours and passes unchanged when there is none.

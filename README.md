@@ -59,9 +59,9 @@ V14, V15, TW6, H7 and SC2 from those of `b1e9456`; the flow scripts at
 the README's commit differ from them only in one comment of the closure
 script. `runs/signoff.csv` holds V15's figures. Each figure names its
 run; `runs/runs.rst` lists every run. CI (`make ci`) passed 10 of 10 steps
-in a fresh clone with an empty HOME in 16.9 minutes on `5be79ba` (CI14);
-the later commits change records, the README, the wording of the pending
-rows, two review entries and that comment.
+in a fresh clone with an empty HOME in 16.9 minutes on `5be79ba` (CI14)
+and in 16.5 minutes on `b9ff2fa` (CI15), whose later commits change only
+records, the README and the wording of the pending rows.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
@@ -157,9 +157,10 @@ Open, each with its figure in `signoff/pending`:
   parasitics setup -5.6 ps at SS on 3 endpoints, two of them on the
   configuration crossing into slice 5 (N12: -17.0 ps on 8), hold met. The
   top reads the crossing's worst path met by 20.7 ps on the slice's view,
-  26.3 ps more than flat timing; the closure keeps 22 ps for the SDC's
-  derates inside the slice, which the slice's scalar view leaves out, and
-  that estimate falls 4.3 ps short on this path;
+  26.3 ps more than flat timing. The SDC's derates inside the slice, which
+  the slice's scalar view leaves out, cost the path 21.8 ps (probe Q10),
+  close to the 22 ps that the closure keeps for them; the other 4.5 ps
+  were not broken down;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
