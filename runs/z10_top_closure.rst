@@ -199,11 +199,45 @@ CI14 and CI15 (``.ci/run`` in a fresh clone with an empty HOME, on
 ``5be79ba`` and ``b9ff2fa``): 10 of 10 steps pass, in 16.9 and 16.5
 minutes.
 
+Probe Q11: what the swap stage left
+===================================
+
+On X11's database and its width-scaled parasitics, each cell of the
+crossing's worst path (to cfg_layer_width[4], +20.7 ps on the view) taken
+to SLVT alone, and the two useful-skew buffers taken to RVT:
+
+==========================  ======  ===============  ===================
+Cell                        Was     Crossing, ps     Hold at its output,
+                                    after SLVT       FF, ps
+==========================  ======  ===============  ===================
+dest_data[4] (launch)       LVT     +20.7            25.9
+_721_ (INVx4)               LVT     +26.1            48.3
+load_slew12966 (BUFx16f)    LVT     +26.4            59.9
+wire12965 (BUFx16f)         LVT     +28.0            122.9
+wire12964 (BUFx16f)         LVT     +27.7            155.3
+wire14481 (BUFx16f)         LVT     +26.8            229.6
+wire14480 (BUFx16f)         LVT     +28.7            305.0
+==========================  ======  ===============  ===================
+
+The swap stage took five of these cells from RVT to LVT and no further: it
+tries each cell once for each endpoint, and a cell that it has swapped
+counts as tried. Swaps of a second step would likely have given the
+crossing the margin that the stage aimed at (not run together), with hold
+through each of the six cells at 48 ps or more.
+With the two useful-skew buffers in RVT, read_address[30] meets setup by
+5.1 ps (was -1.5 ps), [29] and [31] by 16.5 and 6.6 ps, their hold at FF
+keeps 29.6 ps or more; but their clock then arrives at 622.1 to 623.0 ps
+against 613.2 ps for the top's latest other register, past the bound that
+the closure keeps. Neither change is in the flow yet; the first is a
+change of the swap stage's loop.
+
 Weaknesses and next steps
 =========================
 
 - Setup on width-scaled parasitics misses by 1.5 ps at SS on the top
-  (read_address[30], X11) and by 5.6 ps in flat timing (TW6). The useful
+  (read_address[30], X11) and by 5.6 ps in flat timing (TW6). The swap
+  stage stops each cell at one flavour step for each endpoint (Q11); a
+  second step would give the crossing 5 to 8 ps a cell. The useful
   skew is now held under the tree's latest register and gives
   read_address[29] to [31] one buffer where they asked for two; a second
   buffer would put them past the tree's end again.

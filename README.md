@@ -160,7 +160,9 @@ Open, each with its figure in `signoff/pending`:
   26.3 ps more than flat timing. The SDC's derates inside the slice, which
   the slice's scalar view leaves out, cost the path 21.8 ps (probe Q10),
   close to the 22 ps that the closure keeps for them; the other 4.5 ps
-  were not broken down;
+  were not broken down. The swap stage takes each cell only one flavour
+  step for each endpoint, and a second step to SLVT gives 5.4 to 8.0 ps a
+  cell on that path (probe Q11), not yet in the flow;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
