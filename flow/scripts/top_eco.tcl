@@ -163,7 +163,10 @@ proc path_cells {endpoint kind} {
 # Each path short of the margin takes faster flavours (RVT to LVT, LVT to
 # SLVT), the cell with the largest delay first, until it meets the margin. A
 # swap that does not help, or leaves a hold path through the cell under the
-# hold target and worse than before, is undone.
+# hold target and worse than before, is undone, and the cell is not tried
+# again for that endpoint. A cell that was swapped stays a candidate for the
+# next step: counted as tried after its first swap, the crossing's cells
+# stopped at LVT, where SLVT gives 5.4 to 8.0 ps each (probe Q11 on X11).
 set eco_setup_margin 5
 set eco_hold_target  6
 
@@ -199,7 +202,6 @@ foreach endpoint $endpoints {
     }
     if {![llength $candidates]} break
     lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] cell delay name
-    lappend tried $name
     set inst   [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     set faster [flavour_master $inst -1]
@@ -212,6 +214,7 @@ foreach endpoint $endpoints {
     if {$after <= $before || $hold < min($eco_hold_target, $hold_before)
         || [worst_hold] < min($worst_hold_before, 0.0)} {
       replace_cell $cell $master
+      lappend tried $name
       continue
     }
     incr setup_swaps
