@@ -231,13 +231,49 @@ against 613.2 ps for the top's latest other register, past the bound that
 the closure keeps. Neither change is in the flow yet; the first is a
 change of the swap stage's loop.
 
+X12 to TW7: the swap stage's second step
+========================================
+
+The swap stage's setup loop now leaves a swapped cell a candidate for its
+next flavour step on the same endpoint, and counts a cell as tried only
+when its swap is undone (commit ``2c34fb5``). X12 is that stage on Y4
+under make, N14 its finish; the closure and its repair did not run again.
+
+- X12: 78 setup swaps and 9 hold swaps on 70 cells (X11: 73 and 9 on 82);
+  the crossing's endpoints into slice 5 read +27.4 to +28.8 ps on the view
+  (cfg_layer_width[4], [6], [8] and [9]; X11: +20.7 ps on [4]), and the
+  only endpoint under zero is read_address[30] at -1.5 ps, as in X11; hold
+  +13.2 ps at SS and +6.4 ps at FF.
+- N14: the kit's extraction reads setup -73.8 ps at SS and hold -105.0 ps
+  at FF, as N13.
+- V16 (``--only timing,layout`` on N14): 12 checks pass (electrical with
+  no pin over a limit, routing without a fault, grid, IR 1.696%, power
+  443.18 mW); slack and clocks read as in V15: setup -73.8 ps at SS, hold
+  -106.0 ps at FF, port skew 92.4 to 132.9 ps.
+- V16B (``--only lvs,equiv`` on N14): lvs and equivalence pass.
+- TW7 (``check-trunk-width`` on V16 and W7): clock insertion 477.4 to
+  570.1 ps, skew 92.6 ps (pass); flat timing setup -1.5 ps at SS on one
+  endpoint, the crossing into slice 5 now met (dest_data[4] +2.3 ps, was
+  -5.6 ps in TW6), hold +9.2 ps at SS and +2.8 ps at FF in func and
+  shift; port skew passes at SS and FF, 0 of 421 port registers over, the
+  earliest 28.9 ps before the mean at SS and 24.0 ps at FF.
+
+drc, the function group, mutants, levels and goals were not run on N14;
+the swaps change no wire and no cell's footprint.
+
 Weaknesses and next steps
 =========================
 
-- Setup on width-scaled parasitics misses by 1.5 ps at SS on the top
-  (read_address[30], X11) and by 5.6 ps in flat timing (TW6). The swap
-  stage stops each cell at one flavour step for each endpoint (Q11); a
-  second step would give the crossing 5 to 8 ps a cell. The useful
+- Setup on width-scaled parasitics misses by 1.5 ps at SS, on the top and
+  in flat timing, on read_address[30] alone (X12, TW7). The useful skew's
+  bound leaves it one buffer, and the swap stage found no further swap on
+  its path that passed its tests. With the skew buffers in RVT it would
+  meet (+5.1 ps, Q11) with its clock 9 ps past the top's latest register;
+  the bound would then have to follow the hierarchy's latest sink, the
+  slices' registers included, which the top's session does not see.
+- The whole sign-off run has not been repeated on N14, the result of the
+  committed flow: V15 judged N13 whole; V16 and V16B ran the timing and
+  layout groups, lvs and equivalence on N14. The useful
   skew is now held under the tree's latest register and gives
   read_address[29] to [31] one buffer where they asked for two; a second
   buffer would put them past the tree's end again.

@@ -28,7 +28,11 @@ sign-off run V15, on N13 (the committed flow), reads `SIGNOFF OPEN`: 27
 checks pass, drc, lvs, routing (no fault) and electrical (no pin over a
 limit; N12 had one) among them, and slack and port skew are open in
 `signoff/pending`. On signoff's parasitics setup misses by 73.8 ps at SS
-and hold by 106.0 ps at FF.
+and hold by 106.0 ps at FF. The swap stage now takes a cell a second
+flavour step (probe Q11); its result N14, which the committed flow builds,
+differs from N13 only in threshold flavours, and V16 and V16B ran the
+timing and layout groups, lvs and equivalence on it with the same verdicts
+(drc, the function group and mutants were not run on N14).
 
 Most of the timing and clock miss is signoff's extraction, not the design.
 The kit's extraction rules give every layer's resistance at one width, and
@@ -42,10 +46,11 @@ resistance scaled by its width (`make -f checks/hierarchy.mk
 check-trunk-width`) the registers spread over 477.4 to 570.1 ps, skew
 92.6 ps, within 595 and 100 ps (TW6 on V14, N13; N12 had 106.3 ps, TW5),
 every port register stays within 28.9 ps of the mean, hold is met at the
-top (+6.4 ps at FF, X11) and in flat timing (+2.8 ps at FF, TW6), and
-setup still misses by a little: 1.5 ps at SS on the top (read_address[30]
-of the mesh setup unit, X11), 5.6 ps in flat timing (3 endpoints, two of
-them on the configuration crossing into slice 5, TW6). Those stand-ins are
+top (+6.4 ps at FF, X12) and in flat timing (+2.8 ps at FF, TW7), and
+setup still misses by 1.5 ps at SS on one register, the mesh setup unit's
+read_address[30], on the top (X12) and in flat timing (TW7); the
+configuration crossing into slice 5 now meets (+2.3 ps, TW7; -5.6 ps in
+TW6 on N13). Those stand-ins are
 listed with their figures in `signoff/pending`, under `tool:` rows where
 they pass. Signoff 1.6d was tried again on these rows (V15) and reads as
 before.
@@ -55,13 +60,15 @@ Figures of the slice (E4, X1, W7) come from the flow scripts of commit
 top come from the RTL of `40b8d76`; D11 from the flow scripts of `afad50c`;
 Z6, X9, N11, V12, TW4 and H6 from those of `f08d67e`; Z8, X10, N12, V13 and
 TW5 from those of `13f2d90`; Z10 and X11 from those of `487351f`; Y4, N13,
-V14, V15, TW6, H7 and SC2 from those of `b1e9456`; the flow scripts at
-the README's commit differ from them only in one comment of the closure
-script. `runs/signoff.csv` holds V15's figures. Each figure names its
+V14, V15, TW6, H7 and SC2 from those of `b1e9456`, whose closure script
+differs from the README's commit only in one comment; X12, N14, V16, V16B
+and TW7 from those of `2c34fb5`, which the flow scripts at the README's
+commit equal. `runs/signoff.csv` holds V15's figures. Each figure names its
 run; `runs/runs.rst` lists every run. CI (`make ci`) passed 10 of 10 steps
 in a fresh clone with an empty HOME in 16.9 minutes on `5be79ba` (CI14)
-and in 16.5 minutes on `b9ff2fa` (CI15), whose later commits change only
-records, the README and the wording of the pending rows.
+and in 16.5 minutes on `b9ff2fa` (CI15); the later commits change records,
+the README, the wording of the pending rows and the swap stage's loop,
+which CI does not run.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
@@ -76,8 +83,8 @@ route congestion (run G20) is runs/ohrid_twc_congestion.png.
 | Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W7, X1 |
 | Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W7 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -16.9 ps, 3 endpoints | T17 |
-| Setup and hold, top, routed and extracted | 0 ps | on signoff's parasitics: setup -73.8 ps at SS (27 endpoints, slice 5's coord_ready into the mesh setup unit), hold -106.0 ps at FF, -70.0 ps at TT and -35.2 ps at SS (168, 87 and 42 endpoints, axis_tready into the output collector), the same in shift mode; with the trunk's resistance scaled by width, setup -1.5 ps at SS (read_address[30]) and hold +6.4 ps at FF after the closure and swaps | V15, X11 (V13 on N12: -74.1 and -104.9 ps) |
-| Flat timing across the hierarchy | 0 ps | on signoff's parasitics setup -53.0 ps at SS, hold -33.6 ps at SS and -90.9 ps at FF in both modes (N13); with the trunk's resistance scaled by width, setup -5.6 ps at SS on 3 endpoints, two on the configuration crossing into slice 5 (N12: -17.0 ps on 8), hold +9.2 ps at SS and +2.8 ps at FF (N13) | H7, TW6 |
+| Setup and hold, top, routed and extracted | 0 ps | on signoff's parasitics: setup -73.8 ps at SS (27 endpoints, slice 5's coord_ready into the mesh setup unit), hold -106.0 ps at FF, -70.0 ps at TT and -35.2 ps at SS (168, 87 and 42 endpoints, axis_tready into the output collector), the same in shift mode; with the trunk's resistance scaled by width, setup -1.5 ps at SS (read_address[30] alone) and hold +6.4 ps at FF after the closure and swaps | V15, V16, X12 (V13 on N12: -74.1 and -104.9 ps) |
+| Flat timing across the hierarchy | 0 ps | on signoff's parasitics setup -53.0 ps at SS, hold -33.6 ps at SS and -90.9 ps at FF in both modes (N13); with the trunk's resistance scaled by width, setup -1.5 ps at SS on read_address[30] alone, the configuration crossing into slice 5 met by 2.3 ps (N13: -5.6 ps; N12: -17.0 ps on 8), hold +9.2 ps at SS and +2.8 ps at FF (N14) | H7, TW6, TW7 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
@@ -85,7 +92,7 @@ route congestion (run G20) is runs/ohrid_twc_congestion.png.
 | Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | H7 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
 | SLVT share of cells | 28% | 11.82% of 340,899 cells (top and six slices, routed) | H7 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 532.6 to 705.1 ps, skew 172.5 ps, at SS over every register and SRAM clock pin on signoff's parasitics (check_clock_tree, N13); with the trunk's resistance scaled by its width 477.4 to 570.1 ps, skew 92.6 ps on N13 (N12: 106.3 ps, where useful skew put three registers last) | H7, TW6, TW5 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 532.6 to 705.1 ps, skew 172.5 ps, at SS over every register and SRAM clock pin on signoff's parasitics (check_clock_tree, N13); with the trunk's resistance scaled by its width 477.4 to 570.1 ps, skew 92.6 ps on N13 and N14 (N12: 106.3 ps, where useful skew put three registers last) | H7, TW6, TW7, TW5 |
 | Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top worst rail 1.696% (11.9 mV); slice passes its own limit; worst rail summed over the levels 2.142% | V15, W7, H7 |
 | Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.2 mW, each slice counted with its own run | W7, V15 |
 | DRC, LVS and equivalence | clean | pass at both levels; the top's route has no fault after the closure stage and its repair stage (Z10 left 1, Y4 none) | W7, V15 |
@@ -126,43 +133,46 @@ the top's whole sign-off run V15 on N13, 27 checks, among them DRC, LVS,
 routing without a fault, electrical limits (no pin over; N12 had one),
 grid and static IR drop, power, gate simulation, crossings and mutants;
 the IR sum of the levels, SLVT share, utilization and channels (H7); the
-clock tree's insertion and skew on width-scaled parasitics (TW6: 477.4 to
-570.1 ps, skew 92.6 ps). `make signoff` builds both levels to GDS and runs
+clock tree's insertion and skew on width-scaled parasitics (TW6, TW7:
+477.4 to 570.1 ps, skew 92.6 ps); on N14 the timing and layout groups,
+lvs and equivalence (V16, V16B). `make signoff` builds both levels to GDS and runs
 both whole sign-off runs and the hierarchy checks; the top is built on the
 slice views of the clock-tree stage up to detailed route, and its closure,
 route repair, swap stage and finish read the routed slice's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing on signoff's parasitics (V15 on N13): setup -73.8 ps at
-  SS from slice 5's coord_ready into the mesh setup unit, hold -106.0 ps at
-  FF from axis_tready into the output collector, in both modes. On
-  width-scaled trunk parasitics the top meets hold after the swaps and
-  misses setup by 1.5 ps at SS on read_address[30] (X11), so this is not a
-  `tool:` row;
-- port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V15),
-  a `tool:` row: on width-scaled parasitics every port register stays
-  within 28.9 ps of the mean at SS and 24.0 ps at FF (TW6), though the
-  stand-in finds 421 port registers where signoff finds 806;
+- the top's timing on signoff's parasitics (V15 on N13, V16 on N14):
+  setup -73.8 ps at SS from slice 5's coord_ready into the mesh setup
+  unit, hold -106.0 ps at FF from axis_tready into the output collector,
+  in both modes. On width-scaled trunk parasitics the top meets hold after
+  the swaps and misses setup by 1.5 ps at SS on read_address[30] alone
+  (X12), so this is not a `tool:` row;
+- port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V15,
+  V16), a `tool:` row: on width-scaled parasitics every port register
+  stays within 28.9 ps of the mean at SS and FF (TW7), though the stand-in
+  finds 421 port registers where signoff finds 806;
 - clock insertion and skew across the hierarchy, a `tool:` row: on
   signoff's parasitics the registers spread over 532.6 to 705.1 ps, skew
   172.5 ps (H7), because the kit's rules give each layer one width and the
   0.16 um trunk five times its resistance. On width-scaled parasitics
   (`check-trunk-width`, which rebuilds the trunk's resistance from its
-  routed shapes and keeps the capacitance) N13 passes, 477.4 to 570.1 ps
-  and skew 92.6 ps (TW6), since the closure's useful skew now keeps its
-  registers below the tree's latest register (N12: 106.3 ps, TW5);
-- flat timing across the hierarchy (H7, TW6): on signoff's parasitics
-  setup -53.0 ps at SS and hold -90.9 ps at FF; on width-scaled
-  parasitics setup -5.6 ps at SS on 3 endpoints, two of them on the
-  configuration crossing into slice 5 (N12: -17.0 ps on 8), hold met. The
-  top reads the crossing's worst path met by 20.7 ps on the slice's view,
-  26.3 ps more than flat timing. The SDC's derates inside the slice, which
-  the slice's scalar view leaves out, cost the path 21.8 ps (probe Q10),
-  close to the 22 ps that the closure keeps for them; the other 4.5 ps
-  were not broken down. The swap stage takes each cell only one flavour
-  step for each endpoint, and a second step to SLVT gives 5.4 to 8.0 ps a
-  cell on that path (probe Q11), not yet in the flow;
+  routed shapes and keeps the capacitance) N13 and N14 pass, 477.4 to
+  570.1 ps and skew 92.6 ps (TW6, TW7), since the closure's useful skew now
+  keeps its registers below the tree's latest register (N12: 106.3 ps,
+  TW5);
+- flat timing across the hierarchy (H7, TW7): on signoff's parasitics
+  setup -53.0 ps at SS and hold -90.9 ps at FF (N13); on width-scaled
+  parasitics setup -1.5 ps at SS on read_address[30] alone, hold met
+  (N14). The configuration crossing into slice 5 now meets by 2.3 ps
+  (N13: -5.6 ps). On that path the SDC's derates inside the slice, which
+  the slice's scalar view leaves out, cost 21.8 ps (probe Q10), close to
+  the 22 ps that the closure and the swap stage keep for them; view and
+  flat timing differed by 4.5 ps more there, not broken down;
+- the whole sign-off run has not been repeated on N14, which the committed
+  flow builds: V15 judged N13 whole, and V16 and V16B left out drc, the
+  function group, mutants, levels and goals on N14 (threshold swaps only;
+  drc alone took 63 minutes in V15);
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
