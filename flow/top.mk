@@ -158,7 +158,7 @@ $(TOP_DIR)/7_3_fix.odb: $(TOP_DIR)/7_3_closure.odb $(TOP_SCRIPTS)/top_route_repa
 TOP_ECO_FROM ?= 7_3_fix
 top-eco: $(TOP_DIR)/7_4_eco.odb
 
-$(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tcl \
+$(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_slvt_logic.tcl \
     $(TOP_SCRIPTS)/spef_trunk_width.py $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,7_4_eco_extract,TOP_ECO_STEP=extract TOP_ECO_INPUT=$(TOP_ECO_FROM).odb,top_eco.tcl,$(TOP_ENV))
 	$(TOP_TRUNK_SPEF) $(TOP_DIR)/7_4_eco_input.odb $(TOP_DIR)/7_4_eco_before.spef \
@@ -170,7 +170,7 @@ $(TOP_DIR)/7_4_eco.odb: $(TOP_DIR)/$(TOP_ECO_FROM).odb $(TOP_SCRIPTS)/top_eco.tc
 # The finish reads the swap stage's database.
 TOP_FINISH_FROM ?= 7_4_eco
 
-$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl
+$(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_finish.tcl $(TOP_SCRIPTS)/top_slvt_logic.tcl
 	$(call top_stage,8_finish,QT_QPA_PLATFORM=offscreen TOP_FINISH_INPUT=$(TOP_FINISH_FROM).odb,top_finish.tcl,$(TOP_ENV))
 
 # GDS

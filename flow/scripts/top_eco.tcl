@@ -9,6 +9,7 @@
 
 set eco_step $::env(TOP_ECO_STEP)
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] top_slvt_logic.tcl]
 set eco_input [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "7_3_closure.odb"}]
 read_db $top_dir/[expr {$eco_step eq "report" ? "7_4_eco.odb" : $eco_input}]
 read_trunk_views
@@ -100,7 +101,9 @@ proc flavour_master {inst step} {
     return ""
   }
   set next ${base}_ASAP7_75t_[lindex $order $index]
-  if {[[ord::get_db] findMaster $next] eq "NULL"} {
+  # A flavour needs its layout and its timing view: SLVT flip-flops have no
+  # view here (top_slvt_logic.tcl).
+  if {[[ord::get_db] findMaster $next] eq "NULL" || ![llength [get_lib_cells -quiet */$next]]} {
     return ""
   }
   return $next

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] top_slvt_logic.tcl]
 read_db $top_dir/[expr {[info exists ::env(TOP_FINISH_INPUT)] ? $::env(TOP_FINISH_INPUT) : "7_3_closure.odb"}]
 read_trunk_views
 source $platform_dir/liberty_suppressions.tcl
