@@ -5,7 +5,7 @@
 set check_name flat_timing
 set work_dir   $::env(HIER_WORK)
 set min_slack  [expr {[info exists ::env(FLAT_MIN_SLACK_PS)] ? $::env(FLAT_MIN_SLACK_PS) : 0}]
-set corners    [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "SS FF"}]
+set corners    [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "SS TT FF"}]
 set modes      {func shift}
 set path_count 3
 

@@ -19,7 +19,8 @@ HIER_THREADS   ?= 3
 
 # Targets of the specification
 FLAT_MIN_SLACK_PS         ?= 0
-FLAT_CORNERS              ?= SS FF
+FLAT_CORNERS              ?= SS TT FF
+PORT_SKEW_CORNERS         ?= SS TT FF
 CLOCK_INSERTION_LIMIT_PS  ?= 595
 CLOCK_SKEW_LIMIT_PS       ?= 100
 SLVT_LIMIT_PCT            ?= 28
@@ -84,11 +85,11 @@ check-ir-levels:
 	@$(PYTHON) $(HIER_CHECKS)/ir_levels.py $(HIER_RUNS) --total-pct $(IR_TOTAL_PCT) --top-pct $(IR_TOP_PCT) --slice-pct $(IR_SLICE_PCT)
 
 # Clock arrival at the top's port registers against the mean of its registers,
-# at SS and FF, as signoff's clocks check takes it
+# at every corner, as signoff's clocks check takes it
 PORT_SKEW_LIMIT_PCT ?= 5
 check-port-skew:
 	@mkdir -p $(HIER_WORK)
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in $(PORT_SKEW_CORNERS); do \
 	  $(HIER_ENV) PORT_SKEW_CORNER=$$corner PORT_SKEW_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) \
 	    $(STA) -no_init -no_splash -threads $(HIER_THREADS) -exit $(HIER_CHECKS)/port_skew.tcl \
 	    > $(HIER_WORK)/port_skew_$$corner.log 2>&1 || status=1; \
@@ -103,9 +104,10 @@ check-port-skew:
 # these stand in for its clock, port skew and hold figures until that is
 # mended.
 TRUNK_WIDTH_DIR ?= $(HIER_WORK)/trunk_width
+TRUNK_WIDTH_CORNERS ?= $(sort SS $(FLAT_CORNERS) $(PORT_SKEW_CORNERS))
 check-trunk-width:
 	@mkdir -p $(TRUNK_WIDTH_DIR)/parasitics
-	@for corner in SS FF; do \
+	@for corner in $(TRUNK_WIDTH_CORNERS); do \
 	  $(OPENROAD) -python -no_init -no_splash $(REPO_ROOT)/flow/scripts/spef_trunk_width.py \
 	    $(HIER_TOP_RUN)/layout/final.odb $(HIER_TOP_RUN)/parasitics/$$corner.spef \
 	    $(TRUNK_WIDTH_DIR)/parasitics/$$corner.spef > $(TRUNK_WIDTH_DIR)/$$corner.log 2>&1 && \
