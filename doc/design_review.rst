@@ -146,7 +146,8 @@ passes on the design, and the run records hold the results.
        passes routing, DRC and LVS on Z6's finish (run V12) and routing and
        LVS on Z8's (run V13). Z10's route left one fault in the band's top
        row, which the route repair stage removed (run Y4); sign-off passes
-       routing, DRC and LVS on that finish (run V15).
+       routing, DRC and LVS on that finish (run V15), and again after the
+       threshold swaps with SLVT logic cells (run V17 on N15).
      - global route of the top
    * - 11
      - Insertion of 595 ps split as 300 ps top and 230 ps slice. A slice tree
@@ -178,8 +179,10 @@ passes on the design, and the run records hold the results.
        now stays below the tree's latest register, and after Z10 the tree
        reads 477.4 to 570.1 ps with 92.6 ps (TW6), within both limits; on
        signoff's parasitics 532.6 to 705.1 ps with 172.5 ps (H7). The
-       finding stays open on signoff's reading, a tool row in the pending
-       list.
+       finished top of the committed flow (N15) reads the same: 477.4 to
+       570.1 ps with 92.6 ps on width-scaled parasitics (TW8), 532.6 to
+       705.1 ps with 172.5 ps on signoff's (H8). The finding stays open on
+       signoff's reading, a tool row in the pending list.
      - the project's clock insertion and skew script
    * - 12
      - A 20 degree roll at scale 1. Each strip row descends 32.5 source rows

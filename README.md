@@ -9,11 +9,12 @@ top `ohrid_twc`, which holds the APB3 register file, the mesh setup unit, the
 fetch engine on a 256-bit AXI4 read master and the output collector on a
 512-bit AXI4-Stream.
 
-![Routed ohrid_twc (run N13, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
+![Routed ohrid_twc (run N15, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
 
-**Status: the slice is signed off; the top is not.** The slice passes its
-whole sign-off run: `SIGNOFF PASS twc_slice`, 28 checks, setup +5.1 ps and
-hold +4.1 ps (run W7, on the closure E4 and the threshold swaps X1, with the
+**Status: the slice is signed off; the top is not, and what keeps it open
+is signoff's extraction of the clock trunk.** The slice passes its whole
+sign-off run: `SIGNOFF PASS twc_slice`, 28 checks, setup +5.1 ps and hold
++4.1 ps (run W7, on the closure E4 and the threshold swaps X1, with the
 bench's slopes run of B5). The top has a closure stage on its routed
 database (runs Z3 to Z10, `runs/z3_top_closure.rst` and
 `runs/z10_top_closure.rst`): on extracted parasitics with the clock trunk's
@@ -23,52 +24,49 @@ and setup by sizing (paths into a slice with 22 ps more for the derates
 that the slice's view leaves out), clocks three late-capturing registers
 later within the tree's range (useful skew), and routes the top again
 whole on its kept guides; a repair stage then routes the last faults
-again, and the swap stage follows on the same parasitics. The whole
-sign-off run V15, on N13 (the committed flow), reads `SIGNOFF OPEN`: 27
-checks pass, drc, lvs, routing (no fault) and electrical (no pin over a
-limit; N12 had one) among them, and slack and port skew are open in
-`signoff/pending`. On signoff's parasitics setup misses by 73.8 ps at SS
-and hold by 106.0 ps at FF. The swap stage now takes a cell a second
-flavour step (probe Q11); its result N14, which the committed flow builds,
-differs from N13 only in threshold flavours, and V16 and V16B ran the
-timing and layout groups, lvs and equivalence on it with the same verdicts
-(drc, the function group and mutants were not run on N14).
+again, and the swap stage follows on the same parasitics, taking cells
+between the kit's threshold flavours, SLVT logic cells included since X13
+(`runs/x13_top_swaps.rst`). The whole sign-off run V17, on N15 (the
+committed flow's result), reads `SIGNOFF OPEN`: 28 checks pass, drc, lvs,
+routing (no fault), electrical (no pin over a limit), gate simulation and
+mutants among them, and slack and clocks are open in `signoff/pending`, both
+as `tool:` rows. On signoff's parasitics setup misses by 73.8 ps at SS and
+hold by 106.0 ps at FF.
 
-Most of the timing and clock miss is signoff's extraction, not the design.
-The kit's extraction rules give every layer's resistance at one width, and
-the 0.16 um trunk is extracted at the resistance of a 0.032 um wire, five
-times its own (11.9 ohm/um on M6; runs/d9_trunk_extraction.rst). On
-signoff's parasitics the far slices' and the output collector's registers
-look late: the registers spread over 532.6 to 705.1 ps at SS, skew
-172.5 ps (H7, on N13), inputs into the collector miss hold, and slice 5's
-outputs miss setup. With the trunk's
-resistance scaled by its width (`make -f checks/hierarchy.mk
-check-trunk-width`) the registers spread over 477.4 to 570.1 ps, skew
-92.6 ps, within 595 and 100 ps (TW6 on V14, N13; N12 had 106.3 ps, TW5),
-every port register stays within 28.9 ps of the mean, hold is met at the
-top (+6.4 ps at FF, X12) and in flat timing (+2.8 ps at FF, TW7), and
-setup still misses by 1.5 ps at SS on one register, the mesh setup unit's
-read_address[30], on the top (X12) and in flat timing (TW7); the
-configuration crossing into slice 5 now meets (+2.3 ps, TW7; -5.6 ps in
-TW6 on N13). Those stand-ins are
-listed with their figures in `signoff/pending`, under `tool:` rows where
-they pass. Signoff 1.6d was tried again on these rows (V15) and reads as
-before.
+The timing and clock misses come from signoff's extraction, not from the
+design. The kit's extraction rules give every layer's resistance at one
+width, and the 0.16 um trunk is extracted at the resistance of a 0.032 um
+wire, five times its own (11.9 ohm/um on M6; runs/d9_trunk_extraction.rst).
+On signoff's parasitics the far slices' and the output collector's
+registers look late: the registers spread over 532.6 to 705.1 ps at SS, skew 172.5 ps (H8, on N15),
+inputs into the collector miss hold, and slice 5's outputs miss setup.
+With the trunk's resistance scaled by its width (`make check-trunk-width`,
+which rebuilds only the trunk's ten nets) the registers spread over 477.4
+to 570.1 ps, skew 92.6 ps, within 595 and 100 ps; every port register stays
+within 28.9 ps of the mean at SS, TT and FF; flat timing across both levels
+meets setup and hold in func and shift at SS, TT and FF (setup +2.3 ps at
+SS on the configuration crossing into slice 5, hold +9.2, +4.0 and +2.8 ps
+at SS, TT and FF; TW8 and TW8T on V17); and the top alone meets setup by
+4.1 ps at SS and hold by 6.4 ps at FF (X13). Those stand-ins are listed
+with their figures in `signoff/pending` under `tool:` rows. Signoff 1.6d
+was tried again on these rows (V17) and reads as before.
 
 Figures of the slice (E4, X1, W7) come from the flow scripts of commit
 `a6ed4aa`, the RTL of `072a346` and the bench of `165f434`. Figures of the
 top come from the RTL of `40b8d76`; D11 from the flow scripts of `afad50c`;
 Z6, X9, N11, V12, TW4 and H6 from those of `f08d67e`; Z8, X10, N12, V13 and
 TW5 from those of `13f2d90`; Z10 and X11 from those of `487351f`; Y4, N13,
-V14, V15, TW6, H7 and SC2 from those of `b1e9456`, whose closure script
-differs from the README's commit only in one comment; X12, N14, V16, V16B
-and TW7 from those of `2c34fb5`, which the flow scripts at the README's
-commit equal. `runs/signoff.csv` holds V15's figures. Each figure names its
-run; `runs/runs.rst` lists every run. CI (`make ci`) passed 10 of 10 steps
-in a fresh clone with an empty HOME in 16.9 minutes on `5be79ba` (CI14)
-and in 16.5 minutes on `b9ff2fa` (CI15); the later commits change records,
-the README, the wording of the pending rows and the swap stage's loop,
-which CI does not run.
+V14, V15, TW6, H7 and SC2 from those of `b1e9456`; X12, N14, V16, V16B and
+TW7 from those of `2c34fb5`; X13, N15, SC3 and V17 from those of
+`50f3abe`, which the flow scripts at the README's commit equal; TW8 from
+the checks of `50f3abe` (clock tree, flat timing at SS and FF) and
+`8be456b` (port skew at SS, TT and FF), TW8T and H8 from those of
+`8be456b`, which the checks at the README's commit equal.
+`runs/signoff.csv` holds V15's figures, and V17's record check finds its
+figures within 2% of them. Each figure names its run; `runs/runs.rst` lists
+every run. CI (`make ci`) passed 10 of 10 steps in a fresh clone with an
+empty HOME in 18.3 minutes on `8be456b` (CI16); the later commits change
+records, the README and the pending rows, which CI does not run.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
@@ -83,24 +81,24 @@ route congestion (run G20) is runs/ohrid_twc_congestion.png.
 | Hold, SS, TT and FF, routed (slice) | 0 ps | +4.1 ps at FF (sign-off), +16.8 ps at TT, +29.0 ps at SS | W7, X1 |
 | Setup and hold, shift mode (slice) | 0 ps | met (sign-off slack check, 36 of 36 items) | W7 |
 | Setup, func, SS, placed, ideal clocks (top) | -44 ps at placement | -16.9 ps, 3 endpoints | T17 |
-| Setup and hold, top, routed and extracted | 0 ps | on signoff's parasitics: setup -73.8 ps at SS (27 endpoints, slice 5's coord_ready into the mesh setup unit), hold -106.0 ps at FF, -70.0 ps at TT and -35.2 ps at SS (168, 87 and 42 endpoints, axis_tready into the output collector), the same in shift mode; with the trunk's resistance scaled by width, setup -1.5 ps at SS (read_address[30] alone) and hold +6.4 ps at FF after the closure and swaps | V15, V16, X12 (V13 on N12: -74.1 and -104.9 ps) |
-| Flat timing across the hierarchy | 0 ps | on signoff's parasitics setup -53.0 ps at SS, hold -33.6 ps at SS and -90.9 ps at FF in both modes (N13); with the trunk's resistance scaled by width, setup -1.5 ps at SS on read_address[30] alone, the configuration crossing into slice 5 met by 2.3 ps (N13: -5.6 ps; N12: -17.0 ps on 8), hold +9.2 ps at SS and +2.8 ps at FF (N14) | H7, TW6, TW7 |
+| Setup and hold, top, routed and extracted | 0 ps | on signoff's parasitics: setup -73.8 ps at SS (24 endpoints, slice 5's coord_ready into the mesh setup unit), hold -106.0 ps at FF, -70.0 ps at TT and -35.2 ps at SS (168, 87 and 42 endpoints, axis_tready into the output collector), the same in shift mode; with the trunk's resistance scaled by width, setup +4.1 ps at SS and hold +6.4 ps at FF after the closure and swaps | V17, X13 (V15 on N13 alike) |
+| Flat timing across the hierarchy | 0 ps | on signoff's parasitics setup -53.0 ps at SS, hold -33.6 ps at SS, -61.0 ps at TT and -90.9 ps at FF in both modes (N15); with the trunk's resistance scaled by width met in both modes at every corner: setup +2.3 ps at SS (the configuration crossing into slice 5), hold +9.2 ps at SS, +4.0 ps at TT and +2.8 ps at FF | H8, TW8, TW8T |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 86.7 ps | X1 |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band) | B3, W1 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
-| Slice utilization | 47% | 48.6% routed (floorplan_targets) | H7 |
-| Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | H7 |
+| Slice utilization | 47% | 48.6% routed (floorplan_targets) | H8 |
+| Channels between slices | 12 um | 9.936 um on the routed top (floorplan_targets) | H8 |
 | Die aspect | about 2:1 | 636.9 x 323.7 um, 1.97:1 | T9 |
-| SLVT share of cells | 28% | 11.82% of 340,899 cells (top and six slices, routed) | H7 |
-| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 532.6 to 705.1 ps, skew 172.5 ps, at SS over every register and SRAM clock pin on signoff's parasitics (check_clock_tree, N13); with the trunk's resistance scaled by its width 477.4 to 570.1 ps, skew 92.6 ps on N13 and N14 (N12: 106.3 ps, where useful skew put three registers last) | H7, TW6, TW7, TW5 |
-| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top worst rail 1.696% (11.9 mV); slice passes its own limit; worst rail summed over the levels 2.142% | V15, W7, H7 |
-| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.2 mW, each slice counted with its own run | W7, V15 |
-| DRC, LVS and equivalence | clean | pass at both levels; the top's route has no fault after the closure stage and its repair stage (Z10 left 1, Y4 none) | W7, V15 |
+| SLVT share of cells | 28% | 11.82% of 340,899 cells (top and six slices, routed) | H8 |
+| Clock insertion / skew across the hierarchy | 595 ps / 100 ps | 532.6 to 705.1 ps, skew 172.5 ps, at SS over every register and SRAM clock pin on signoff's parasitics (check_clock_tree, N15); with the trunk's resistance scaled by its width 477.4 to 570.1 ps, skew 92.6 ps (N13 to N15) | H8, TW8 |
+| Static IR drop per rail (slice 0.5%, top 2.5%) | 3% | top worst rail 1.696% (11.9 mV); slice passes its own limit; worst rail summed over the levels 2.142% | V17, W7, H8 |
+| Power, workload activity at 888 ps | | slice 68.6 mW; whole chip 443.2 mW, each slice counted with its own run | W7, V17 |
+| DRC, LVS and equivalence | clean | pass at both levels; the top's route has no fault after the closure stage and its repair stage (Z10 left 1, Y4 none) | W7, V17 |
 | Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W7, E4 |
-| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized, 48,344 placed (54,792 with taps), 55,033 with taps after the closure stage | V15, N8, N13 |
-| Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 3 survivors) | B4, B5, W7, V3 |
+| Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized; 48,344 placed (54,792 with taps); 48,585 routed, 55,033 with taps, after the closure and swaps | V17, N8, N15 |
+| Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 100% and 85%, 3 survivors) | B4, B5, W7, V17 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
-| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, SC2 |
+| Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, SC3 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
 
 `NUM_SLICES` stays at 6, the lowest count the architects accept. The first
@@ -124,55 +122,55 @@ at both levels; the slice, signed off by its whole run W7 (GDS, views one
 session a corner, closure and threshold swaps); the top through detailed
 route, closure with routing, the closure's route repair, threshold swaps,
 finish and GDS; gate simulation of the top, with the slices simulated as
-their synthesized netlists (V15); scan shift through every chain of both
-routed levels (X1, SC2); the project's own scripts for scan shift,
+their synthesized netlists (V17); scan shift through every chain of both
+routed levels (X1, SC3); the project's own scripts for scan shift,
 four-state simulation, flat timing, insertion and skew, SLVT share,
 utilization and channels, IR of the levels, port skew and the trunk's
 width-scaled parasitics (`checks/`, each seen to fail on a bad input); in
-the top's whole sign-off run V15 on N13, 27 checks, among them DRC, LVS,
-routing without a fault, electrical limits (no pin over; N12 had one),
-grid and static IR drop, power, gate simulation, crossings and mutants;
-the IR sum of the levels, SLVT share, utilization and channels (H7); the
-clock tree's insertion and skew on width-scaled parasitics (TW6, TW7:
-477.4 to 570.1 ps, skew 92.6 ps); on N14 the timing and layout groups,
-lvs and equivalence (V16, V16B). `make signoff` builds both levels to GDS and runs
-both whole sign-off runs and the hierarchy checks; the top is built on the
-slice views of the clock-tree stage up to detailed route, and its closure,
-route repair, swap stage and finish read the routed slice's views.
+the top's whole sign-off run V17 on N15, 28 checks, among them DRC, LVS,
+routing without a fault, electrical limits (no pin over), grid and static
+IR drop, power, gate simulation, crossings, mutants and the record of its
+figures; the IR sum of the levels, SLVT share, utilization and channels
+(H8); on width-scaled trunk parasitics the clock tree's insertion and
+skew (477.4 to 570.1 ps, skew 92.6 ps), port skew at SS, TT and FF, and
+flat timing in both modes at SS, TT and FF (TW8, TW8T). `make signoff`
+builds both levels to GDS and runs both whole sign-off runs and the
+hierarchy checks; the top is built on the slice views of the clock-tree
+stage up to detailed route, and its closure, route repair, swap stage and
+finish read the routed slice's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing on signoff's parasitics (V15 on N13, V16 on N14):
+- the top's timing on signoff's parasitics (V17 on N15), a `tool:` row:
   setup -73.8 ps at SS from slice 5's coord_ready into the mesh setup
-  unit, hold -106.0 ps at FF from axis_tready into the output collector,
-  in both modes. On width-scaled trunk parasitics the top meets hold after
-  the swaps and misses setup by 1.5 ps at SS on read_address[30] alone
-  (X12), so this is not a `tool:` row;
-- port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V15,
-  V16), a `tool:` row: on width-scaled parasitics every port register
-  stays within 28.9 ps of the mean at SS and FF (TW7), though the stand-in
+  unit, hold -106.0 ps at FF, -70.0 ps at TT and -35.2 ps at SS from
+  axis_tready into the output collector, in both modes. On width-scaled
+  trunk parasitics the top meets setup by 4.1 ps and hold by 6.4 ps (X13),
+  and flat timing across both levels meets both in both modes at every
+  corner (TW8, TW8T);
+- port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V17),
+  a `tool:` row: on width-scaled parasitics every port register stays
+  within 28.9 ps of the mean at SS, TT and FF (TW8), though the stand-in
   finds 421 port registers where signoff finds 806;
 - clock insertion and skew across the hierarchy, a `tool:` row: on
   signoff's parasitics the registers spread over 532.6 to 705.1 ps, skew
-  172.5 ps (H7), because the kit's rules give each layer one width and the
+  172.5 ps (H8), because the kit's rules give each layer one width and the
   0.16 um trunk five times its resistance. On width-scaled parasitics
   (`check-trunk-width`, which rebuilds the trunk's resistance from its
-  routed shapes and keeps the capacitance) N13 and N14 pass, 477.4 to
-  570.1 ps and skew 92.6 ps (TW6, TW7), since the closure's useful skew now
-  keeps its registers below the tree's latest register (N12: 106.3 ps,
-  TW5);
-- flat timing across the hierarchy (H7, TW7): on signoff's parasitics
-  setup -53.0 ps at SS and hold -90.9 ps at FF (N13); on width-scaled
-  parasitics setup -1.5 ps at SS on read_address[30] alone, hold met
-  (N14). The configuration crossing into slice 5 now meets by 2.3 ps
-  (N13: -5.6 ps). On that path the SDC's derates inside the slice, which
-  the slice's scalar view leaves out, cost 21.8 ps (probe Q10), close to
-  the 22 ps that the closure and the swap stage keep for them; view and
-  flat timing differed by 4.5 ps more there, not broken down;
-- the whole sign-off run has not been repeated on N14, which the committed
-  flow builds: V15 judged N13 whole, and V16 and V16B left out drc, the
-  function group, mutants, levels and goals on N14 (threshold swaps only;
-  drc alone took 63 minutes in V15);
+  routed shapes and keeps the capacitance) N13 to N15 pass, 477.4 to
+  570.1 ps and skew 92.6 ps (TW6 to TW8);
+- flat timing across the hierarchy, a `tool:` row: on signoff's
+  parasitics setup -53.0 ps at SS and hold -90.9 ps at FF (H8); on
+  width-scaled parasitics met in both modes at SS, TT and FF, with thin
+  margins: setup +2.3 ps at SS on the configuration crossing into slice 5
+  and hold +2.8 ps at FF on slice 0's pair repeater (TW8, TW8T). On the
+  crossing the SDC's derates inside the slice, which the slice's scalar
+  view leaves out, cost 21.8 ps (probe Q10), close to the 22 ps that the
+  closure and the swap stage keep for them; view and flat timing differed
+  by 4.5 ps more there, not broken down;
+- the stand-ins for the four rows above are the project's own scripts on
+  parasitics that the project rebuilds; signoff itself has not judged the
+  top on width-scaled parasitics, so the top is not signed off;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
