@@ -4,7 +4,11 @@
 
 # Settings
 REPO_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+# Runs repeat exactly only at the thread count that they ran at: the slice
+# was built at six threads up to its detailed route (R5) and at seven from its
+# closure on (E4, X1); every recorded top run used eight (TOP_THREADS).
 THREADS       ?= 6
+SLICE_CLOSE_THREADS ?= 7
 BUILD         ?= $(REPO_ROOT)/build
 FLOW_HOME     ?= /opt/orfs/flow
 OPENROAD      ?= openroad
@@ -40,12 +44,12 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" NUM_CORES=$(THREADS)
 
 # Each stage runs in its own session and logs beside its database. A third
-# argument sets the session's environment.
+# argument sets the session's environment, a fourth the thread count.
 define slice_stage
 	@mkdir -p $(SLICE_DIR)
 	@echo "== $(1)"
 	@$(3) /usr/bin/time -f "$(1) %e s %M kB" -o $(SLICE_DIR)/$(1).time \
-		$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/$(2) \
+		$(OPENROAD) -no_init -threads $(or $(4),$(THREADS)) -exit $(SLICE_SCRIPTS)/$(2) \
 		> $(SLICE_DIR)/$(1).log 2>&1 || (tail -30 $(SLICE_DIR)/$(1).log; exit 1)
 	@tail -4 $(SLICE_DIR)/$(1).log; cat $(SLICE_DIR)/$(1).time
 endef
@@ -109,14 +113,14 @@ slice-closure: $(SLICE_DIR)/7_3_closure.odb
 slice-eco:     $(SLICE_DIR)/7_4_eco.odb
 
 $(SLICE_DIR)/7_3_closure.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_closure.tcl
-	$(call slice_stage,7_3_closure,slice_closure.tcl)
+	$(call slice_stage,7_3_closure,slice_closure.tcl,,$(SLICE_CLOSE_THREADS))
 
 # Threshold swaps for the last few setup and hold misses, with no new wiring
 $(SLICE_DIR)/7_4_eco.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_eco.tcl
-	$(call slice_stage,7_4_eco,slice_eco.tcl)
+	$(call slice_stage,7_4_eco,slice_eco.tcl,,$(SLICE_CLOSE_THREADS))
 
 $(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_4_eco.odb $(SLICE_SCRIPTS)/slice_finish.tcl
-	$(call slice_stage,8_finish,slice_finish.tcl)
+	$(call slice_stage,8_finish,slice_finish.tcl,,$(SLICE_CLOSE_THREADS))
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, so it is
@@ -152,7 +156,7 @@ slice-views: $(SLICE_DIR)/twc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLIC
 
 $(SLICE_DIR)/twc_slice_%.lib: $(SLICE_DIR)/8_finish.odb $(SLICE_SCRIPTS)/slice_views.tcl \
 		$(REPO_ROOT)/constraints/twc_slice_views.sdc $(SLICE_SDC)
-	SLICE_CORNER=$* $(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl \
+	SLICE_CORNER=$* $(OPENROAD) -no_init -threads $(SLICE_CLOSE_THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl \
 		> $(SLICE_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_DIR)/views_$*.log; exit 1)
 
 $(SLICE_DIR)/twc_slice.lef: $(SLICE_DIR)/twc_slice_SS.lib ;

@@ -5,7 +5,9 @@
 REPO_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD          ?= $(REPO_ROOT)/build
 FLOW_HOME      ?= /opt/orfs/flow
-TOP_THREADS    ?= 4
+# Every recorded top run used eight threads, the count at which its stages
+# repeat exactly.
+TOP_THREADS    ?= 8
 NUM_SLICES     ?= 6
 TOP_DIR        ?= $(BUILD)/ohrid_twc
 TOP_RTL        ?= $(REPO_ROOT)/rtl/*.sv

@@ -193,6 +193,11 @@ Open, each with its figure in `signoff/pending`:
     make ci                   # the checks that CI runs (also .ci/run)
     python3 model/twc_throughput.py --scale 1.22 --disparity 8
 
+The stages repeat their recorded results exactly only at the thread count
+that they ran at, which the makefiles pin: six threads for the slice up to
+its detailed route (`THREADS`), seven from its closure on
+(`SLICE_CLOSE_THREADS`), eight for every top stage (`TOP_THREADS`).
+
 The test command is `make ci`. It needs these installed tools: `signoff`
 (the sign-off command, the only judge of sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
