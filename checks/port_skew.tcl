@@ -13,8 +13,11 @@ source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 # Port registers
 # ------------------------------------------------------------------------------
 
-# Registers on the timed paths from and to the data ports, by their clock
-# pins. The clock ports are left out.
+# Registers in the fan-in and fan-out of the data ports, by their clock pins.
+# The clock ports are left out. The ports' timed paths (find_timing_paths)
+# missed 407 of 965 such registers on V17, among them most of the output
+# collector's lane data registers (probe Q14), so the registers are found by
+# the netlist's connectivity, through any logic but no register.
 proc add_register {name} {
   if {[string match *u_slice/* $name]} return
   foreach clock {CLK clk} {
@@ -32,23 +35,21 @@ proc add_register {name} {
 }
 
 set registers [dict create]
-array set path_count {input 0 output 0}
+array set port_registers {input 0 output 0}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[string match clk_* $name]} continue
+  set before [dict size $registers]
   if {[get_property $port direction] eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-    foreach end $ends { add_register [get_full_name [$end pin]] }
-    incr path_count(input) [llength $ends]
+    foreach pin [get_fanout -from $port -endpoints_only -flat] { add_register [get_full_name $pin] }
+    incr port_registers(input) [expr {[dict size $registers] - $before}]
   } else {
-    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
-      -unique_paths_to_endpoint]
-    foreach end $ends { add_register [get_full_name [lindex [[$end path] pins] 0]] }
-    incr path_count(output) [llength $ends]
+    foreach pin [get_fanin -to $port -startpoints_only -flat] { add_register [get_full_name $pin] }
+    incr port_registers(output) [expr {[dict size $registers] - $before}]
   }
 }
 if {![dict size $registers]} { give_up "no port register found" }
-puts "Paths from inputs: $path_count(input), to outputs: $path_count(output), registers: [dict size $registers]"
+puts "Port registers: $port_registers(input) from inputs, $port_registers(output) more to outputs, [dict size $registers] in all"
 
 # ------------------------------------------------------------------------------
 # Arrivals against their mean
