@@ -3,16 +3,17 @@
    x13_top_swaps.rst: SLVT logic swaps, the whole run on N15, checks at TT
    ----------------------------------------------------------------------------
 
-==================================================================
-Runs Q13 to H8: SLVT Logic Swaps and the Whole Sign-off Run on N15
-==================================================================
+====================================================================
+Runs Q13 to TW8N: SLVT Logic Swaps and the Whole Sign-off Run on N15
+====================================================================
 
 Input: the closure route Y4 (runs/z10_top_closure.rst), which did not run
 again, and the routed slice's views of run X1; the slice's sign-off run W7
 for the hierarchy checks. Q13 is a probe on N14; X13, N15, SC3 and V17 use
 the flow scripts of commit ``50f3abe``, and the checks after them those of
-``8be456b`` (see TW8 for the one exception). Eight threads for the stages
-and sign-off, three for each hierarchy check.
+``8be456b`` (see TW8 for the one exception); Q14 is a probe on TW8's
+parasitics, and TW8P and TW8N use the port skew check of ``c506489``.
+Eight threads for the stages and sign-off, three for each hierarchy check.
 
 What the runs before asked for
 ==============================
@@ -139,6 +140,40 @@ of 48,585 (0.22%), the trunk's inverters and the swapped cells.
 
 CI16 (``make ci`` in a fresh clone of ``8be456b`` with an empty HOME)
 passed 10 of 10 steps in 18.3 minutes.
+
+Probe Q14 and TW8P: the port skew check's registers
+===================================================
+
+The port skew check found 421 port registers on clk_core where signoff's
+clocks check finds 806. Probe Q14, in TW8's flat session at SS, compared the
+registers that the check took from the ports' timed paths with those in the
+ports' fan-in and fan-out through logic up to the first register: 558
+against 965, both clocks together. The 407 that the timed paths missed are
+most of the output collector's lane data registers and the status
+crossing's registers; among them the earliest clock came 30.5 ps before the
+mean (g_lane[2].data, 502.0 ps against 532.4 ps), inside the limit.
+
+.. code-block:: text
+
+   Q14 timed 558 topological 965
+   Q14 extra u_output_collector/g_lane[2].data[63]$_DFF_P_/CLK via axis_tdata[191] clk_core 501.9 dev -30.4
+   Q14 extra 407 worst deviation -30.5
+
+The check now takes the registers by connectivity (commit ``c506489``).
+TW8P ran it on TW8's width-scaled parasitics, one session a corner, and
+TW8N at SS with a limit of 2% of the period as its bad input:
+
+=======  ==========  ==========  ======  =====================
+Run      Corner      clk_core    Over    Earliest before mean
+                     registers
+=======  ==========  ==========  ======  =====================
+TW8      SS, TT, FF  421         0       28.9, 17.2, 24.0 ps
+TW8P     SS, TT, FF  808         0       30.5, 17.2, 24.0 ps
+TW8N     SS (2%)     808         718     30.5 ps (limit 17.8)
+=======  ==========  ==========  ======  =====================
+
+The check now finds two clk_core port registers more than signoff; which two
+was not traced.
 
 Weaknesses and next steps
 =========================

@@ -43,7 +43,7 @@ inputs into the collector miss hold, and slice 5's outputs miss setup.
 With the trunk's resistance scaled by its width (`make check-trunk-width`,
 which rebuilds only the trunk's ten nets) the registers spread over 477.4
 to 570.1 ps, skew 92.6 ps, within 595 and 100 ps; every port register stays
-within 28.9 ps of the mean at SS, TT and FF; flat timing across both levels
+within 30.5 ps of the mean at SS, TT and FF (TW8P); flat timing across both levels
 meets setup and hold in func and shift at SS, TT and FF (setup +2.3 ps at
 SS on the configuration crossing into slice 5, hold +9.2, +4.0 and +2.8 ps
 at SS, TT and FF; TW8 and TW8T on V17); and the top alone meets setup by
@@ -58,10 +58,14 @@ Z6, X9, N11, V12, TW4 and H6 from those of `f08d67e`; Z8, X10, N12, V13 and
 TW5 from those of `13f2d90`; Z10 and X11 from those of `487351f`; Y4, N13,
 V14, V15, TW6, H7 and SC2 from those of `b1e9456`; X12, N14, V16, V16B and
 TW7 from those of `2c34fb5`; X13, N15, SC3 and V17 from those of
-`50f3abe`, which the flow scripts at the README's commit equal; TW8 from
+`50f3abe`, which the flow scripts at the README's commit equal apart from
+the default thread counts (`c2d334e`), now pinned to the counts that the
+recorded runs used; TW8 from
 the checks of `50f3abe` (clock tree, flat timing at SS and FF) and
 `8be456b` (port skew at SS, TT and FF), TW8T and H8 from those of
-`8be456b`, which the checks at the README's commit equal.
+`8be456b`; TW8P and TW8N from those of `c506489`, which the checks at the
+README's commit equal, and whose port skew script finds the port registers
+by connectivity.
 `runs/signoff.csv` holds V15's figures, and V17's record check finds its
 figures within 2% of them. Each figure names its run; `runs/runs.rst` lists
 every run. CI (`make ci`) passed 10 of 10 steps in a fresh clone with an
@@ -150,8 +154,9 @@ Open, each with its figure in `signoff/pending`:
   corner (TW8, TW8T);
 - port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V17),
   a `tool:` row: on width-scaled parasitics every port register stays
-  within 28.9 ps of the mean at SS, TT and FF (TW8), though the stand-in
-  finds 421 port registers where signoff finds 806;
+  within 30.5 ps of the mean at SS, TT and FF (TW8P); the stand-in finds
+  808 port registers on clk_core where signoff finds 806 (it found 421
+  from the ports' timed paths up to TW8, probe Q14);
 - clock insertion and skew across the hierarchy, a `tool:` row: on
   signoff's parasitics the registers spread over 532.6 to 705.1 ps, skew
   172.5 ps (H8), because the kit's rules give each layer one width and the
