@@ -38,18 +38,19 @@ design. The kit's extraction rules give every layer's resistance at one
 width, and the 0.16 um trunk is extracted at the resistance of a 0.032 um
 wire, five times its own (11.9 ohm/um on M6; runs/d9_trunk_extraction.rst).
 On signoff's parasitics the far slices' and the output collector's
-registers look late: the registers spread over 532.6 to 705.1 ps at SS, skew 172.5 ps (H8, on N15),
-inputs into the collector miss hold, and slice 5's outputs miss setup.
-With the trunk's resistance scaled by its width (`make check-trunk-width`,
-which rebuilds only the trunk's ten nets) the registers spread over 477.4
-to 570.1 ps, skew 92.6 ps, within 595 and 100 ps; every port register stays
-within 30.5 ps of the mean at SS, TT and FF (TW8P); flat timing across both levels
-meets setup and hold in func and shift at SS, TT and FF (setup +2.3 ps at
-SS on the configuration crossing into slice 5, hold +9.2, +4.0 and +2.8 ps
-at SS, TT and FF; TW8 and TW8T on V17); and the top alone meets setup by
-4.1 ps at SS and hold by 6.4 ps at FF (X13). Those stand-ins are listed
-with their figures in `signoff/pending` under `tool:` rows. Signoff 1.6d
-was tried again on these rows (V17) and reads as before.
+registers look late: the registers spread over 532.6 to 705.1 ps at SS,
+skew 172.5 ps (H8, on N15), inputs into the collector miss hold, and slice
+5's outputs miss setup. With the trunk's resistance scaled by its width
+(`make check-trunk-width`, which rebuilds only the trunk's ten nets) the
+registers spread over 477.4 to 570.1 ps, skew 92.6 ps, within 595 and 100
+ps; every port register stays within 30.5 ps of the mean at SS, TT and FF
+(TW8P); flat timing across both levels meets setup and hold in func and
+shift at SS, TT and FF (setup +2.3 ps at SS on the configuration crossing
+into slice 5, hold +9.2, +4.0 and +2.8 ps at SS, TT and FF; TW8 and TW8T on
+V17); and the top alone meets setup by 4.1 ps at SS and hold by 6.4 ps at
+FF (X13). Those stand-ins are listed with their figures in
+`signoff/pending` under `tool:` rows. Signoff 1.6d was tried again on these
+rows (V17) and reads as before.
 
 Figures of the slice (E4, X1, W7) come from the flow scripts of commit
 `a6ed4aa`, the RTL of `072a346` and the bench of `165f434`. Figures of the
@@ -175,7 +176,11 @@ Open, each with its figure in `signoff/pending`:
   by 4.5 ps more there, not broken down;
 - the stand-ins for the four rows above are the project's own scripts on
   parasitics that the project rebuilds; signoff itself has not judged the
-  top on width-scaled parasitics, so the top is not signed off;
+  top on width-scaled parasitics, so the top is not signed off. Signoff can
+  read a project's own extraction rules for a corner, but the kit's rules
+  hold capacitance and resistance tables for one width a layer, and rules
+  for the trunk's widths would need capacitance data that the kit does not
+  carry, so none were written;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
   without a formal proof;
