@@ -1158,6 +1158,19 @@ module ohrid_twc_tb;
       g.position_jitter = 0.4;
       g.slope_jitter    = 40;
       run_frame(c, g, "rolled layer over two bands", stats);
+
+      // Frames of s and then s + 1 strips, one band each, after a full band.
+      // Slice s then shows the new band's epoch from two bands before, without
+      // window_busy, and is the only stale slice of the band.
+      c = make_config(800, 64, NUM_SLICES, 2, 0);
+      g = make_geometry(1.0, 0.0, 4.0, 0.0, 9.5, 12.25);
+      run_frame(c, g, "stale windows, all slices", stats);
+      for (int s = 1; s < NUM_SLICES && !stop_requested(); s++) begin
+        c.num_strips = s;
+        run_frame(c, g, $sformatf("%0d strips before the stale window of slice %0d", s, s), stats);
+        c.num_strips = s + 1;
+        run_frame(c, g, $sformatf("stale window of slice %0d alone", s), stats);
+      end
     endtask
 
     // ---------------------------------------------------------------------------

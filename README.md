@@ -53,7 +53,8 @@ FF (X13). Those stand-ins are listed with their figures in
 rows (V17) and reads as before.
 
 Figures of the slice (E4, X1, W7) come from the flow scripts of commit
-`a6ed4aa`, the RTL of `072a346` and the bench of `165f434`. Figures of the
+`a6ed4aa`, the RTL of `072a346` and the bench of `165f434`; the slice's
+function checks passed again on the bench with B6's frames (B6S). Figures of the
 top come from the RTL of `40b8d76`; D11 from the flow scripts of `afad50c`;
 Z6, X9, N11, V12, TW4 and H6 from those of `f08d67e`; Z8, X10, N12, V13 and
 TW5 from those of `13f2d90`; Z10 and X11 from those of `487351f`; Y4, N13,
@@ -101,7 +102,7 @@ route congestion (run G20) is runs/ohrid_twc_congestion.png.
 | DRC, LVS and equivalence | clean | pass at both levels; the top's route has no fault after the closure stage and its repair stage (Z10 left 1, Y4 none) | W7, V17 |
 | Cells, slice (estimate 25,000; ceiling 50,000) | | 41,180 synthesized, 51,966 routed | W7, E4 |
 | Cells, top without slices (estimate 16,000; ceiling 32,000) | | 38,987 synthesized; 48,344 placed (54,792 with taps); 48,585 routed, 55,033 with taps, after the closure and swaps | V17, N8, N15 |
-| Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 100% and 85%, 3 survivors) | B4, B5, W7, V17 |
+| Bench on RTL, mutants | every run, 26/30 and 14/20 | 11 of 11 runs pass; mutants pass at both levels (slice 96.7% and 95%, 2 survivors; top 100% and 85%, 3 survivors), the same with the frames of B6 | B4, B5, B6, B6S, W7, V17 |
 | Coverage, lines and branches | 90% | top 99.5% and 99.4%, slice 100% and 100%; in CI | B3, W1 |
 | Scan shift through every chain | all chains | pass on the routed slice (4 chains, 5,106 flops) and the routed top (29 chains, 12,415 flops, slices by stand-in) | X1, SC3 |
 | Four-state simulation after reset | no unknown control output | pass on the synthesized netlists of both levels; Icarus cannot read the RTL (an enum assigned from a conditional in twc_fetch_engine) | checks/four_state.py |
@@ -183,7 +184,12 @@ Open, each with its figure in `signoff/pending`:
   carry, so none were written;
 - two surviving mutants in the slice and three at the top, argued in
   `runs/b4_mutant_survivors.rst` and `runs/b5_slice_mutant_tests.rst`
-  without a formal proof;
+  without a formal proof. A monitor of the fetch gate's stale hold
+  (specification, section 12.1) caught the top's survivors 106 and 108 on
+  scratch copies of the RTL, but it has to reach inside the fetch engine,
+  which signoff's design check does not allow, and at the ports those
+  mutants only move the cycle of a band's first read (run B6,
+  `runs/b6_stale_hold_check.rst`);
 - the slices' RTL assertions, gated only by the slice's reset register, fire
   when registers start at random; the gate simulation of the top no longer
   runs them, and the RTL bench starts every run from a reset;
