@@ -105,8 +105,9 @@ passes on the design, and the run records hold the results.
        die's north edge) in its first whole run (V2), in its top row of
        cells. With the rows within 0.8 um of the north edge left empty, it
        drops 1.31% on VDD and 1.70% on VSS (run V8; V11 on N9: 1.315% and
-       1.696%; V12 after the closure stage: worst rail 1.696%), and the
-       worst rail summed over both levels is 2.142% (run H6), within 3%.
+       1.696%; V12 after the closure stage and V17 on the finished top of
+       the committed flow: worst rail 1.696%), and the worst rail summed
+       over both levels is 2.142% (runs H6 and H8), within 3%.
      - static IR (sign-off) of twc_slice and ohrid_twc
    * - 8
      - The synchronous reset tree keeps axi_arvalid, axi_rready and

@@ -4,7 +4,7 @@
    ----------------------------------------------------------------------------
 
 ====================================================================
-Runs Q13 to TW8N: SLVT Logic Swaps and the Whole Sign-off Run on N15
+Runs Q13 to V18: SLVT Logic Swaps and the Whole Sign-off Runs on N15
 ====================================================================
 
 Input: the closure route Y4 (runs/z10_top_closure.rst), which did not run
@@ -140,6 +140,20 @@ of 48,585 (0.22%), the trunk's inverters and the swapped cells.
 
 CI16 (``make ci`` in a fresh clone of ``8be456b`` with an empty HOME)
 passed 10 of 10 steps in 18.3 minutes.
+
+V18 repeated the whole sign-off run on N15 at commit ``09c0eee``, whose
+bench has the frames of run B6 (runs/b6_stale_hold_check.rst) and whose
+pending rows are the ``tool:`` rows above. It reads as V17, every figure
+equal but the bench's simulation time, in 67 minutes at ``-j 6``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4032 s
+   SIGNOFF OPEN ohrid_twc (not signed off): 28 passed; open: slack, clocks; not applicable:
+     frozen, antenna, rebuilt, faults
+
+CI17 (``make ci`` in a fresh clone of ``09c0eee``) passed 10 of 10 steps in
+18.1 minutes beside V18.
 
 Probe Q14 and TW8P: the port skew check's registers
 ===================================================

@@ -26,8 +26,9 @@ later within the tree's range (useful skew), and routes the top again
 whole on its kept guides; a repair stage then routes the last faults
 again, and the swap stage follows on the same parasitics, taking cells
 between the kit's threshold flavours, SLVT logic cells included since X13
-(`runs/x13_top_swaps.rst`). The whole sign-off run V17, on N15 (the
-committed flow's result), reads `SIGNOFF OPEN`: 28 checks pass, drc, lvs,
+(`runs/x13_top_swaps.rst`). The whole sign-off runs V17 and V18, on N15
+(the committed flow's result; V18 with the bench of run B6), read
+`SIGNOFF OPEN`: 28 checks pass, drc, lvs,
 routing (no fault), electrical (no pin over a limit), gate simulation and
 mutants among them, and slack and clocks are open in `signoff/pending`, both
 as `tool:` rows. On signoff's parasitics setup misses by 73.8 ps at SS and
@@ -59,7 +60,7 @@ top come from the RTL of `40b8d76`; D11 from the flow scripts of `afad50c`;
 Z6, X9, N11, V12, TW4 and H6 from those of `f08d67e`; Z8, X10, N12, V13 and
 TW5 from those of `13f2d90`; Z10 and X11 from those of `487351f`; Y4, N13,
 V14, V15, TW6, H7 and SC2 from those of `b1e9456`; X12, N14, V16, V16B and
-TW7 from those of `2c34fb5`; X13, N15, SC3 and V17 from those of
+TW7 from those of `2c34fb5`; X13, N15, SC3, V17 and V18 from those of
 `50f3abe`, which the flow scripts at the README's commit equal apart from
 the default thread counts (`c2d334e`), now pinned to the counts that the
 recorded runs used; TW8 from
@@ -71,8 +72,9 @@ by connectivity.
 `runs/signoff.csv` holds V15's figures, and V17's record check finds its
 figures within 2% of them. Each figure names its run; `runs/runs.rst` lists
 every run. CI (`make ci`) passed 10 of 10 steps in a fresh clone with an
-empty HOME in 18.3 minutes on `8be456b` (CI16); the later commits change
-records, the README and the pending rows, which CI does not run.
+empty HOME in 18.3 minutes on `8be456b` (CI16) and in 18.1 minutes on
+`09c0eee` (CI17, beside V18); the later commits change records and the
+README only.
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
@@ -133,7 +135,7 @@ routed levels (X1, SC3); the project's own scripts for scan shift,
 four-state simulation, flat timing, insertion and skew, SLVT share,
 utilization and channels, IR of the levels, port skew and the trunk's
 width-scaled parasitics (`checks/`, each seen to fail on a bad input); in
-the top's whole sign-off run V17 on N15, 28 checks, among them DRC, LVS,
+the top's whole sign-off runs V17 and V18 on N15, 28 checks, among them DRC, LVS,
 routing without a fault, electrical limits (no pin over), grid and static
 IR drop, power, gate simulation, crossings, mutants and the record of its
 figures; the IR sum of the levels, SLVT share, utilization and channels
