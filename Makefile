@@ -173,6 +173,8 @@ $(SLICE_EARLY_DIR)/twc_slice_%.lib: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/slic
 		$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_views.tcl \
 		> $(SLICE_EARLY_DIR)/views_$*.log 2>&1 || (tail -20 $(SLICE_EARLY_DIR)/views_$*.log; exit 1)
 
+$(SLICE_EARLY_DIR)/twc_slice.lef: $(SLICE_EARLY_DIR)/twc_slice_SS.lib ;
+
 $(SLICE_EARLY_DIR)/twc_slice_slow.lib: $(SLICE_EARLY_DIR)/twc_slice_SS.lib
 	cp $< $@
 
@@ -185,6 +187,8 @@ slice-interface: $(SLICE_DIR)/twc_slice_interface.lib
 $(SLICE_DIR)/twc_slice_interface.lib: $(SLICE_DIR)/5_place.odb $(SLICE_SCRIPTS)/slice_interface.tcl
 	$(OPENROAD) -no_init -threads $(THREADS) -exit $(SLICE_SCRIPTS)/slice_interface.tcl \
 		> $(SLICE_DIR)/interface.log 2>&1 || (tail -20 $(SLICE_DIR)/interface.log; exit 1)
+
+$(SLICE_DIR)/twc_slice_interface.lef: $(SLICE_DIR)/twc_slice_interface.lib ;
 
 $(SLICE_DIR)/twc_slice_slow.lib: $(SLICE_DIR)/twc_slice_SS.lib
 	cp $< $@
@@ -225,12 +229,62 @@ signoff-slice: slice-finish slice-views
 signoff-top: top-finish
 	signoff run signoff/ohrid_twc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
 
+# `make signoff` builds both levels and runs the four parts in one make, side
+# by side where the machine allows (SIGNOFF_MAKE_JOBS at a time, output kept
+# together by target). Each part writes its exit status under
+# $(SIGNOFF_STATUS), so that a level that does not sign off still lets the
+# checks that read its run go on; the verdicts are gathered at the end. The top
+# is placed and its tree built while the slice routes, on the slice's early
+# views. The four big routing sessions (the slice's and the top's detailed
+# route and closure, 22 to 35 GB each) run one at a time: the top's detailed
+# route waits for the slice's closure (below). The slice's sign-off runs beside
+# the top's route and closure at SIGNOFF_SLICE_JOBS checks at a time, and the
+# top's at SIGNOFF_TOP_JOBS beside the scan shift check.
+SIGNOFF_MAKE_JOBS  ?= 4
+SIGNOFF_SLICE_JOBS ?= 3
+SIGNOFF_TOP_JOBS   ?= 8
+SIGNOFF_STATUS     ?= $(BUILD)/signoff_status
+SIGNOFF_PARTS      := signoff-slice signoff-top check-hierarchy check-scan-shift
+
+.PHONY: signoff-part-slice signoff-part-top signoff-part-hierarchy signoff-part-scan
+
+$(TOP_DIR)/7_route.odb: | $(SLICE_DIR)/7_3_closure.odb
+
+signoff-part-slice: slice-finish slice-views
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "== signoff-slice from $$(date +%H:%M:%S)"
+	@signoff run signoff/twc_slice.toml -j $(SIGNOFF_SLICE_JOBS) --out $(BUILD)/signoff_slice; \
+	  echo $$? > $(SIGNOFF_STATUS)/signoff-slice; echo "== signoff-slice to $$(date +%H:%M:%S)"
+
+signoff-part-top: top-finish signoff-part-slice
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "== signoff-top from $$(date +%H:%M:%S)"
+	@signoff run signoff/ohrid_twc.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff_top; \
+	  echo $$? > $(SIGNOFF_STATUS)/signoff-top; echo "== signoff-top to $$(date +%H:%M:%S)"
+
+signoff-part-hierarchy: signoff-part-top
+	@echo "== check-hierarchy from $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory check-hierarchy; \
+	  echo $$? > $(SIGNOFF_STATUS)/check-hierarchy; echo "== check-hierarchy to $$(date +%H:%M:%S)"
+
+signoff-part-scan: top-finish slice-finish
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "== check-scan-shift from $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory check-scan-shift; \
+	  echo $$? > $(SIGNOFF_STATUS)/check-scan-shift; echo "== check-scan-shift to $$(date +%H:%M:%S)"
+
 signoff:
-	@failed=""; \
-	for target in signoff-slice signoff-top check-hierarchy check-scan-shift; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	@rm -rf $(SIGNOFF_STATUS)
+	@echo "signoff: from $$(date '+%F %T')"; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) -O signoff-part-hierarchy signoff-part-scan; \
+	built=$$?; failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi
+	echo "signoff: to $$(date '+%F %T')"; \
+	if [ $$built -ne 0 ]; then echo "signoff: a stage failed to build (make status $$built)"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	exit $$built
 
 # ------------------------------------------------------------------------------
 # Continuous integration

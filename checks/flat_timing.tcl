@@ -22,11 +22,31 @@ if {![info exists ::env(FLAT_SESSION)]} {
   set rows     {}
   set crossing {}
   set failures {}
+  # FLAT_JOBS sessions run side by side (one by default); each writes its own
+  # log, and the logs are judged in order once all have ended.
+  set jobs [expr {[info exists ::env(FLAT_JOBS)] ? max(1, $::env(FLAT_JOBS)) : 1}]
+  set running {}
   foreach corner $corners {
     foreach mode $modes {
+      if {[llength $running] >= $jobs} {
+        catch {close [lindex $running 0]}
+        set running [lrange $running 1 end]
+      }
       set ::env(FLAT_SESSION) "$mode $corner"
       set log $work_dir/flat_timing_${mode}_$corner.log
-      catch {exec $sta -no_init -no_splash -threads $threads -exit [info script] >& $log}
+      file delete $log
+      lappend running [open "|[list $sta -no_init -no_splash -threads $threads -exit [info script]] >& [list $log]" w]
+    }
+  }
+  foreach channel $running { catch {close $channel} }
+  unset ::env(FLAT_SESSION)
+  foreach corner $corners {
+    foreach mode $modes {
+      set log $work_dir/flat_timing_${mode}_$corner.log
+      if {![file exists $log]} {
+        puts "$check_name: FAIL $mode $corner: the session left no log"
+        exit 1
+      }
       set handle [open $log]
       set text [read $handle]
       close $handle

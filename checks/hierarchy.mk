@@ -43,10 +43,21 @@ HIERARCHY_CHECKS := check-flat-timing check-clock-tree check-slvt-share check-fl
 .PHONY: check-hierarchy check-hierarchy-negative check-trunk-width check-port-skew $(HIERARCHY_CHECKS)
 
 # Every check runs and prints its verdict, and any failure fails the whole.
+# The checks run side by side, each into a file of its own that is printed
+# in order once all have ended; flat timing runs FLAT_JOBS of its sessions
+# at a time.
+FLAT_JOBS ?= 3
 check-hierarchy:
-	@failed=""; \
+	@mkdir -p $(HIER_WORK)
+	@for check in $(HIERARCHY_CHECKS); do \
+	  rm -f $(HIER_WORK)/$$check.out $(HIER_WORK)/$$check.status; \
+	  ( $(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $$check FLAT_JOBS=$(FLAT_JOBS) \
+	      > $(HIER_WORK)/$$check.out 2>&1; echo $$? > $(HIER_WORK)/$$check.status ) & \
+	done; wait; \
+	failed=""; \
 	for check in $(HIERARCHY_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(HIER_MAKEFILE) $$check || failed="$$failed $$check"; \
+	  cat $(HIER_WORK)/$$check.out 2>/dev/null; \
+	  [ "$$(cat $(HIER_WORK)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "hierarchy checks failed:$$failed"; exit 1; fi
 
@@ -57,7 +68,7 @@ check-hierarchy:
 # Flat setup and hold, one sta session for each mode and corner
 check-flat-timing:
 	@mkdir -p $(HIER_WORK)
-	@$(HIER_ENV) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS) \
+	@$(HIER_ENV) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS) FLAT_JOBS=$(FLAT_JOBS) \
 	  $(STA) -no_init -no_splash -exit $(HIER_CHECKS)/flat_timing.tcl
 
 # Insertion and skew of the flat clock trees at SS. The session's warnings stay

@@ -206,7 +206,7 @@ Open, each with its figure in `signoff/pending`:
     make slice-cts slice-early-views slice-route slice-closure slice-eco slice-finish slice-views
     make top-place top-cts top-route top-closure top-fix top-eco top-finish   # ohrid_twc on the early, then the routed slice views
     make top-route-repair                                 # not in the default path (run Y1)
-    make signoff              # both levels to GDS, both whole sign-off runs, hierarchy checks
+    make signoff              # one make, four jobs: both levels to GDS, both whole sign-off runs, hierarchy checks, scan shift
     make check-scan-shift check-four-state check-hierarchy
     make ci                   # the checks that CI runs (also .ci/run)
     python3 model/twc_throughput.py --scale 1.22 --disparity 8
