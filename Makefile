@@ -235,13 +235,15 @@ signoff-top: top-finish
 # $(SIGNOFF_STATUS), so that a level that does not sign off still lets the
 # checks that read its run go on; the verdicts are gathered at the end. The top
 # is placed and its tree built while the slice routes, on the slice's early
-# views. The four big routing sessions (the slice's and the top's detailed
-# route and closure, 22 to 35 GB each) run one at a time: the top's detailed
-# route waits for the slice's closure (below). The slice's sign-off runs beside
-# the top's route and closure at SIGNOFF_SLICE_JOBS checks at a time, and the
-# top's at SIGNOFF_TOP_JOBS beside the scan shift check.
+# views. The machine has 47 GB, and the four big routing sessions (the slice's
+# and the top's detailed route and closure) take 22 to 35 GB each, the slice's
+# sign-off run up to 16 GB at three checks at a time (its routing check): so
+# the top's detailed route waits for the slice's closure, and the slice's
+# sign-off for the top's closure (below). The slice's sign-off then runs beside
+# the top's route repair, swaps and finish at SIGNOFF_SLICE_JOBS checks at a
+# time, and the top's at SIGNOFF_TOP_JOBS beside the scan shift check.
 SIGNOFF_MAKE_JOBS  ?= 4
-SIGNOFF_SLICE_JOBS ?= 3
+SIGNOFF_SLICE_JOBS ?= 8
 SIGNOFF_TOP_JOBS   ?= 8
 SIGNOFF_STATUS     ?= $(BUILD)/signoff_status
 SIGNOFF_PARTS      := signoff-slice signoff-top check-hierarchy check-scan-shift
@@ -250,7 +252,7 @@ SIGNOFF_PARTS      := signoff-slice signoff-top check-hierarchy check-scan-shift
 
 $(TOP_DIR)/7_route.odb: | $(SLICE_DIR)/7_3_closure.odb
 
-signoff-part-slice: slice-finish slice-views
+signoff-part-slice: slice-finish slice-views | $(TOP_DIR)/7_3_closure.odb
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "== signoff-slice from $$(date +%H:%M:%S)"
 	@signoff run signoff/twc_slice.toml -j $(SIGNOFF_SLICE_JOBS) --out $(BUILD)/signoff_slice; \
