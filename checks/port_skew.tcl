@@ -18,8 +18,13 @@ source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 # missed 407 of 965 such registers on V17, among them most of the output
 # collector's lane data registers (probe Q14), so the registers are found by
 # the netlist's connectivity, through any logic but no register.
+# An input that reaches a register only at its asynchronous set or clear (the
+# reset ports at the reset synchronizers) gives no port register: signoff
+# counts data paths only, and probe Q15 found these four registers (two in
+# each clock) to be the whole difference between the two counts.
 proc add_register {name} {
   if {[string match *u_slice/* $name]} return
+  if {[regexp {/(RESETN|SETN)$} $name]} return
   foreach clock {CLK clk} {
     set pin [get_pins -quiet [regsub {/[^/]+$} $name /$clock]]
     if {$pin ne ""} {
