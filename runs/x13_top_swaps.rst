@@ -186,8 +186,35 @@ TW8P     SS, TT, FF  808         0       30.5, 17.2, 24.0 ps
 TW8N     SS (2%)     808         718     30.5 ps (limit 17.8)
 =======  ==========  ==========  ======  =====================
 
-The check now finds two clk_core port registers more than signoff; which two
-was not traced.
+The check then found two clk_core port registers more than signoff (and
+two clk_apb ones, 157 against 155). Probe Q15, in a flat session at SS on
+V18's netlists and parasitics, listed every port register with the pin
+through which the port reaches it: four are reached only at their
+asynchronous clear (RESETN), the two stages of each reset synchronizer
+from rst_core_n and rst_apb_n, and no other register is reached at a
+clear or set alone.
+
+.. code-block:: text
+
+   Q15 registers 965
+   Q15 NONDATA u_apb_reset_sync.rst_sync_n$_DFF_PN0_/CLK RESETN<-rst_apb_n
+   Q15 NONDATA u_apb_reset_sync.stage_first$_DFF_PN0_/CLK RESETN<-rst_apb_n
+   Q15 NONDATA u_core_reset_sync.rst_sync_n$_DFF_PN0_/CLK RESETN<-rst_core_n
+   Q15 NONDATA u_core_reset_sync.stage_first$_DFF_PN0_/CLK RESETN<-rst_core_n
+
+The check now leaves out a register that an input reaches only at an
+asynchronous set or clear. Q16 ran it at SS on TW8's width-scaled
+parasitics (the same SPEF as TW8P): 806 clk_core and 155 clk_apb port
+registers, the counts of signoff's clocks check, with the same earliest,
+mean and latest arrivals as TW8P (501.9, 532.4 and 556.8 ps), and passes.
+
+.. code-block:: text
+
+   Port registers: 550 from inputs, 411 more to outputs, 961 in all
+   clock     registers       min      mean       max     limit   over
+   clk_apb         155     172.1     178.9     188.4     500.0      0
+   clk_core        806     501.9     532.4     556.8      44.4      0
+   port_skew: PASS every port register within its limit of the mean at SS
 
 Weaknesses and next steps
 =========================

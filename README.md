@@ -159,8 +159,10 @@ Open, each with its figure in `signoff/pending`:
 - port skew (132.9 ps at FF against 44.4 ps on signoff's parasitics, V17),
   a `tool:` row: on width-scaled parasitics every port register stays
   within 30.5 ps of the mean at SS, TT and FF (TW8P); the stand-in finds
-  808 port registers on clk_core where signoff finds 806 (it found 421
-  from the ports' timed paths up to TW8, probe Q14);
+  the 806 clk_core and 155 clk_apb port registers that signoff counts
+  (Q16: it had counted the reset synchronizers' four registers, reached
+  only at their asynchronous clear, probe Q15; and 421 from the ports'
+  timed paths up to TW8, probe Q14);
 - clock insertion and skew across the hierarchy, a `tool:` row: on
   signoff's parasitics the registers spread over 532.6 to 705.1 ps, skew
   172.5 ps (H8), because the kit's rules give each layer one width and the
