@@ -51,8 +51,12 @@ foreach slice $slices {
 }
 
 # The tie buffers left without a load go, and so does the tie cell once nothing
-# else reads it.
-foreach inst [lsort -unique $orphans] {
+# else reads it. They go in the order of their names: an order of the object
+# handles, which carry addresses, made the database's later instance order
+# and so the whole placement depend on the build folder's path (run L1).
+set orphan_names [dict create]
+foreach inst $orphans { dict set orphan_names [$inst getName] $inst }
+foreach inst [lmap name [lsort [dict keys $orphan_names]] { dict get $orphan_names $name }] {
   set loads 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads }
