@@ -177,16 +177,18 @@ $(TOP_DIR)/8_finish.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_SCRIPTS)/top_fi
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, so it is
-# made there. The routed slice's GDS is merged where it exists, else the slice
-# stays an empty cell, and the platform has no layout of the SRAM model.
+# made there. The routed slice's GDS is merged, and is a prerequisite: taken
+# by a wildcard when make started, it was missing in a clean build, and the
+# top's GDS then held the slice as an empty cell (run L1). The platform has
+# no layout of the SRAM model.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-SLICE_GDS    ?= $(firstword $(wildcard $(SLICE_VIEWS)/8_finish.gds $(BUILD)/twc_slice/8_finish.gds))
+SLICE_GDS    ?= $(SLICE_VIEWS)/8_finish.gds
 TOP_GDS_IN   := $(foreach tag,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(SLICE_GDS)
 TOP_LEF_IN   := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(abspath $(SLICE_LEF))
-TOP_GDS_EMPTY := $(if $(SLICE_GDS),fakeram_256x64,(twc_slice|fakeram_256x64))
+TOP_GDS_EMPTY := fakeram_256x64
 
-$(TOP_DIR)/8_finish.gds: $(TOP_DIR)/8_finish.odb
+$(TOP_DIR)/8_finish.gds: $(TOP_DIR)/8_finish.odb $(SLICE_GDS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEF_IN) --reference-dir $(TOP_DIR)
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=ohrid_twc \
