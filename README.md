@@ -51,7 +51,24 @@ into slice 5, hold +9.2, +4.0 and +2.8 ps at SS, TT and FF; TW8 and TW8T on
 V17); and the top alone meets setup by 4.1 ps at SS and hold by 6.4 ps at
 FF (X13). Those stand-ins are listed with their figures in
 `signoff/pending` under `tool:` rows. Signoff 1.6d was tried again on these
-rows (V17) and reads as before.
+rows (V17, and L1 below) and reads as before.
+
+**`make signoff` from a clean checkout (run L1,
+`runs/l1_clean_build.rst`).** In a fresh clone of `1d3cc16` with an empty
+build folder, one `make signoff` built both levels to GDS in 4 h 30 min and
+then ran the slice's whole sign-off run (`SIGNOFF PASS`, the figures of
+W7), the scan shift check (pass at both levels), the top's whole sign-off
+run (SIGNOFF FAIL: drc and lvs on a GDS that held the slice as an empty cell, one slew pin over, slack and clocks open as on N15) and the hierarchy checks (SLVT share, utilization, channels and IR pass; clock tree and flat timing fail as on N15); it took 5 h 34 min in
+all. Every database and view of the slice came out byte for byte the
+recorded one, and its GDS the same layout. The top did not: its scan
+stage removed unloaded tie buffers in the order of their object handles,
+which carry addresses, so the database's instance order, and from it the
+placement, followed the length of the build folder's path (probe Q17).
+Commit `9f92e46` removes them in the order of their names, and two folders
+with paths of different lengths then give the same scan database; no built
+top comes from that flow yet. L1's top is another placement of the same
+netlist: after its swaps setup +6.1 ps at SS and hold +6.1 ps at FF on
+width-scaled trunk parasitics (N15: +4.1 and +6.4 ps).
 
 Figures of the slice (E4, X1, W7) come from the flow scripts of commit
 `a6ed4aa`, the RTL of `072a346` and the bench of `165f434`; the slice's
@@ -72,9 +89,12 @@ by connectivity.
 `runs/signoff.csv` holds V15's figures, and V17's record check finds its
 figures within 2% of them. Each figure names its run; `runs/runs.rst` lists
 every run. CI (`make ci`) passed 10 of 10 steps in a fresh clone with an
-empty HOME in 18.3 minutes on `8be456b` (CI16) and in 18.1 minutes on
-`09c0eee` (CI17, beside V18); the later commits change records and the
-README only.
+empty HOME in 18.3 minutes on `8be456b` (CI16), in 18.1 minutes on
+`09c0eee` (CI17, beside V18) and in 18.7 minutes on `9f92e46` (CI18, beside
+L1); the later commits change records and the README only. L1 ran the
+flow scripts and checks of `1d3cc16`, which those at the README's commit
+equal apart from the top's scan stage (`9f92e46`) and the port skew check
+(`95f9c8e`, which `make signoff` does not run).
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
@@ -145,7 +165,10 @@ flat timing in both modes at SS, TT and FF (TW8, TW8T). `make signoff`
 builds both levels to GDS and runs both whole sign-off runs and the
 hierarchy checks; the top is built on the slice views of the clock-tree
 stage up to detailed route, and its closure, route repair, swap stage and
-finish read the routed slice's views.
+finish read the routed slice's views. One `make signoff` ran from a clean
+checkout of `1d3cc16` to GDS at both levels, both whole sign-off runs, the
+scan shift check and the hierarchy checks (L1), and the slice came out
+byte for byte the recorded one.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -200,6 +223,15 @@ Open, each with its figure in `signoff/pending`:
 - the workload's throughput is met only in the sustained window (from
   output row 16 of a band on); over a whole 160-row band, window fill
   included, the slowest slice gives 596;
+- no built top comes from the flow at the README's commit: the scan
+  stage's fix of `9f92e46` changes the top's instance order, so N15 (the
+  figures above) and L1 both come from the flow before it, and the top is
+  to be built again from its scan stage;
+- L1's top: its GDS held the slice as an empty cell, so its drc and lvs
+  failed (the makefile took the slice's GDS by a wildcard when make started;
+  fixed in `a61a7af`), and one slice input's slew is over its limit at SS
+  (341.1 ps against 320 ps, slice_input_7017543/A), which N15 does not have;
+  a clean `make signoff` of the README's commit has not run;
 - both ECOs and the hand-off views.
 
 ## Using it
