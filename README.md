@@ -91,10 +91,11 @@ figures within 2% of them. Each figure names its run; `runs/runs.rst` lists
 every run. CI (`make ci`) passed 10 of 10 steps in a fresh clone with an
 empty HOME in 18.3 minutes on `8be456b` (CI16), in 18.1 minutes on
 `09c0eee` (CI17, beside V18) and in 18.7 minutes on `9f92e46` (CI18, beside
-L1); the later commits change records and the README only. L1 ran the
-flow scripts and checks of `1d3cc16`, which those at the README's commit
-equal apart from the top's scan stage (`9f92e46`) and the port skew check
-(`95f9c8e`, which `make signoff` does not run).
+L1); of the later commits `a61a7af` changes the top's GDS rule, which CI
+does not run, and the others records and the README. L1 ran the flow
+scripts and checks of `1d3cc16`, which those at the README's commit equal
+apart from the top's scan stage (`9f92e46`), the top's GDS rule (`a61a7af`)
+and the port skew check (`95f9c8e`, which `make signoff` does not run).
 
 The routed slice (run X1) is runs/twc_slice_route.png, and the top's global
 route congestion (run G20) is runs/ohrid_twc_congestion.png.
