@@ -246,9 +246,10 @@ SIGNOFF_MAKE_JOBS  ?= 4
 SIGNOFF_SLICE_JOBS ?= 8
 SIGNOFF_TOP_JOBS   ?= 8
 SIGNOFF_STATUS     ?= $(BUILD)/signoff_status
-SIGNOFF_PARTS      := signoff-slice signoff-top check-hierarchy check-scan-shift
+SIGNOFF_PARTS      := signoff-slice signoff-top check-hierarchy check-trunk-width check-scan-shift check-four-state
 
-.PHONY: signoff-part-slice signoff-part-top signoff-part-hierarchy signoff-part-scan
+.PHONY: signoff-part-slice signoff-part-top signoff-part-hierarchy signoff-part-trunk signoff-part-scan \
+        signoff-part-four-state
 
 $(TOP_DIR)/7_route.odb: | $(SLICE_DIR)/7_3_closure.odb
 
@@ -269,6 +270,19 @@ signoff-part-hierarchy: signoff-part-top
 	@$(MAKE) --no-print-directory check-hierarchy; \
 	  echo $$? > $(SIGNOFF_STATUS)/check-hierarchy; echo "== check-hierarchy to $$(date +%H:%M:%S)"
 
+# The trunk-width stand-in times the flat design again, so it waits for the
+# hierarchy checks to keep the flat sessions within the machine's memory.
+signoff-part-trunk: signoff-part-hierarchy
+	@echo "== check-trunk-width from $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory check-trunk-width; \
+	  echo $$? > $(SIGNOFF_STATUS)/check-trunk-width; echo "== check-trunk-width to $$(date +%H:%M:%S)"
+
+signoff-part-four-state: $(TOP_DIR)/1_synth.v $(SLICE_DIR)/1_synth.v
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "== check-four-state from $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory check-four-state; \
+	  echo $$? > $(SIGNOFF_STATUS)/check-four-state; echo "== check-four-state to $$(date +%H:%M:%S)"
+
 signoff-part-scan: top-finish slice-finish
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "== check-scan-shift from $$(date +%H:%M:%S)"
@@ -278,7 +292,8 @@ signoff-part-scan: top-finish slice-finish
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@echo "signoff: from $$(date '+%F %T')"; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) -O signoff-part-hierarchy signoff-part-scan; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) -O signoff-part-four-state signoff-part-trunk \
+	  signoff-part-scan; \
 	built=$$?; failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \

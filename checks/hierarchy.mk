@@ -109,11 +109,12 @@ check-port-skew:
 	    { echo "port_skew: FAIL no verdict at $$corner, see $(HIER_WORK)/port_skew_$$corner.log"; status=1; }; \
 	done; exit $$status
 
-# Clock tree, flat timing and port skew on the top's parasitics with the trunk's
-# resistance scaled by its width. Signoff's extraction rules carry one width a
-# layer and give the 0.16 um trunk the resistance of a minimum-width wire, so
-# these stand in for its clock, port skew and hold figures until that is
-# mended.
+# Clock tree, flat timing and port skew on the top's parasitics with the
+# trunk's resistance scaled by its width and its capacitance raised to an
+# upper bound at that width. Signoff's extraction rules carry one width a
+# layer and give the 0.16 um trunk the resistance and capacitance of a
+# minimum-width wire, so these stand in for its clock, port skew and timing
+# figures.
 TRUNK_WIDTH_DIR ?= $(HIER_WORK)/trunk_width
 TRUNK_WIDTH_CORNERS ?= $(sort SS $(FLAT_CORNERS) $(PORT_SKEW_CORNERS))
 check-trunk-width:

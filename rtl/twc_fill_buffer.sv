@@ -17,6 +17,11 @@ module twc_fill_buffer (
   input  logic [11:0]  beat_base,
   input  logic [255:0] beat_data,
 
+  // band end marker from the fill port registers, and the same marker passed
+  // on once every beat that arrived before it has reached the bank write stage
+  input  logic         marker_valid,
+  output logic         marker_out,
+
   // oldest beat leaves for the banks
   input  logic         write,
 
@@ -135,6 +140,39 @@ module twc_fill_buffer (
   assign head_parity = head_tag.slot[0];
 
   // ---------------------------------------------------------------------------
+  // Band end marker
+  // ---------------------------------------------------------------------------
+
+  // The marker keeps its place behind the beats that arrived before it. It
+  // leaves in the cycle in which the last of them is in the bank write stage,
+  // or at once with the queue empty, so that no beat of its band is written
+  // after it. marker_ahead counts the beats of its band still in the queue;
+  // writes leave in order, so the next marker_ahead writes are theirs.
+  logic       marker_held;
+  logic [1:0] marker_ahead;
+  logic [1:0] marker_ahead_next;
+  logic       marker_due;
+
+  assign marker_ahead_next = (marker_held ? marker_ahead : count) - 2'(write);
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      marker_held  <= 1'b0;
+      marker_ahead <= 2'd0;
+      marker_due   <= 1'b0;
+    end else begin
+      marker_due <= 1'b0;
+      if (marker_held || (marker_valid && (count != 2'd0))) begin
+        marker_ahead <= marker_ahead_next;
+        marker_held  <= (marker_ahead_next != 2'd0);
+        marker_due   <= (marker_ahead_next == 2'd0);
+      end
+    end
+  end
+
+  assign marker_out = (marker_valid && (count == 2'd0)) || marker_due;
+
+  // ---------------------------------------------------------------------------
   // Bank write stage
   // ---------------------------------------------------------------------------
 
@@ -178,6 +216,7 @@ module twc_fill_buffer (
     if (reset_n) begin
       fill_no_overflow  : assert (!(beat_valid && full && !write));
       fill_no_underflow : assert (!(write && !head_valid));
+      marker_single     : assert (!(marker_valid && (marker_held || marker_due)));
     end
   end
 

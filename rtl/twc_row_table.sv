@@ -41,8 +41,8 @@ module twc_row_table (
   // ---------------------------------------------------------------------------
 
   // The band ends when its strip_end row has read the banks and its end
-  // marker has arrived, whichever comes last. Beats of the band can arrive
-  // until the marker, so the slots are cleared only then.
+  // marker has passed the fill buffer, whichever comes last. Beats of the band
+  // are written until the marker, so the slots are cleared only then.
   logic band_retired;
   logic band_marker_seen;
   logic band_end;
@@ -93,7 +93,9 @@ module twc_row_table (
     assign slot_epoch[slot] = epoch_q;
 
     // A first beat invalidates the slot, a last beat validates it once written.
-    // The band end wins, since any beat written with it belongs to the old band.
+    // The band end wins: the fill buffer passes the marker on no earlier than
+    // the write of its band's last beat, so a beat written with the band end
+    // belongs to the old band, and none of the old band is written after it.
     always_ff @(posedge clk_core) begin
       if (!reset_n)
         slot_valid[slot] <= 1'b0;

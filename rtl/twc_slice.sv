@@ -113,12 +113,15 @@ module twc_slice (
     fill_data_q     <= fill_data;
   end
 
-  // The band end marker carries no data and is never written.
+  // The band end marker carries no data and is never written. The fill
+  // buffer passes it on to the row table and the strip control only once
+  // every beat that arrived before it is in the bank write stage.
   logic fill_beat;
+  logic fill_marker;
   logic band_marker;
 
   assign fill_beat   = fill_valid_q && fill_select_q && !fill_band_end_q;
-  assign band_marker = fill_valid_q && fill_select_q && fill_band_end_q;
+  assign fill_marker = fill_valid_q && fill_select_q && fill_band_end_q;
 
   // ---------------------------------------------------------------------------
   // Coordinate packets
@@ -339,6 +342,8 @@ module twc_slice (
     .beat_column      (fill_column_q),
     .beat_base        (fill_base_q),
     .beat_data        (fill_data_q),
+    .marker_valid     (fill_marker),
+    .marker_out       (band_marker),
     .write             (fill_write),
     .head_valid        (fill_pending),
     .full              (fill_full),

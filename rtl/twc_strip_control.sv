@@ -14,7 +14,7 @@ module twc_strip_control (
   input  logic        packet_epoch,
   input  logic        packet_strip_end,
 
-  // band end marker of the fill bus
+  // band end marker, passed on after the band's last beat is written
   input  logic        band_marker,
 
   // pipeline state

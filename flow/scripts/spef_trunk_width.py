@@ -1,17 +1,27 @@
 # ------------------------------------------------------------------------------
-# spef_trunk_width.py: trunk parasitics with width-scaled resistance
+# spef_trunk_width.py: trunk parasitics at the trunk's drawn width
 # ------------------------------------------------------------------------------
 # The kit's extraction rules give each layer one width, and the extractor
-# gives a 0.16 um M6 wire the resistance of a 0.032 um one. This script
-# rebuilds the resistor tree of every net with a non-default rule from its
-# routed shapes, each wire at the rules' resistance scaled by minimum width
-# over drawn width, each via at its cut resistance over its cut count. The
-# net's extracted capacitance, coupling included, is spread over its wires
-# by length and grounded. Every other net is copied unchanged, except that
-# its coupling to a rebuilt net is grounded on its own node.
+# gives a 0.16 um M6 wire the resistance and the capacitance of a 0.032 um
+# one. This script rebuilds the resistor tree of every net with a non-default
+# rule from its routed shapes, each wire at the rules' resistance scaled by
+# minimum width over drawn width, each via at its cut resistance over its cut
+# count. The net's extracted capacitance, coupling included, is spread over
+# its wires by length and grounded, and each wire wider than its layer's
+# minimum gets the area capacitance of its extra width on top.
+#
+# The rules hold no area capacitance, so an upper bound stands in: the ground
+# capacitance of a minimum-width wire between full planes above and below,
+# with neighbours at minimum spacing on both sides, taken as all area and
+# divided by the minimum width. On M6 that is 0.0281 fF/um over 0.032 um,
+# 0.878 fF/um2, or 0.112 fF/um more for a 0.16 um wire.
+#
+# Every other net is copied unchanged, except that its coupling to a rebuilt
+# net is grounded on its own node.
 #
 # openroad -python spef_trunk_width.py DATABASE SPEF_IN SPEF_OUT
 
+import os
 import re
 import sys
 from collections import defaultdict
@@ -26,6 +36,33 @@ LAYER_MIN = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024,
 # Cut resistance (ohm), as sign-off sets it before extraction
 CUT_RES = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8,
            "V6": 8.2, "V7": 8.2}
+
+# Area capacitance bound (pF/um2) from the rules' OVER n-1 UNDER n+1 table,
+# first row: spacing, coupling, ground capacitance (pF/um), resistance
+RULES = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                     "platforms/asap7/rcx_patterns.rules")
+
+
+def area_bounds(path):
+    with open(path) as stream:
+        rules = stream.read()
+    bounds = {}
+    for name, width in LAYER_MIN.items():
+        index = int(name[1:])
+        match = re.search(rf"^Metal {index} OVER {index - 1} UNDER {index + 1}\n"
+                          rf"DIST count \d+ width (\S+)\n(\S+) (\S+) (\S+)", rules, re.M)
+        if match is None:
+            if name in ("M1", "M2"):
+                continue
+            raise SystemExit(f"{path}: no OVER/UNDER table for {name}")
+        table_width = float(match.group(1))
+        if abs(table_width - width) > 1e-6:
+            raise SystemExit(f"{path}: {name} table width {table_width}, expected {width}")
+        bounds[name] = float(match.group(4)) / table_width
+    return bounds
+
+
+AREA_BOUND = area_bounds(RULES)
 
 database_path, spef_in, spef_out = sys.argv[1:4]
 db = odb.dbDatabase.create()
@@ -80,6 +117,7 @@ def wire_tree(net):
         points[high[2]].add(high[:2])
     resistors = []
     lengths = []
+    areas = []
     for (a, b, name, width) in segments:
         on = [p for p in points[name]
               if min(a[0], b[0]) <= p[0] <= max(a[0], b[0])
@@ -92,9 +130,12 @@ def wire_tree(net):
             resistors.append(((p[0], p[1], name), (q[0], q[1], name),
                               LAYER_RES[name] * length * scale))
             lengths.append(length)
+            extra = max(width - LAYER_MIN[name], 0.0)
+            areas.append(AREA_BOUND.get(name, 0.0) * extra * length if extra > 1e-6 else 0.0)
     for (low, high, ohms) in vias:
         resistors.append((low, high, ohms))
         lengths.append(0.0)
+        areas.append(0.0)
 
     # Pins join the node on their own layer inside their box.
     pins = []
@@ -107,7 +148,7 @@ def wire_tree(net):
             raise SystemExit(f"{net.getName()}: pin {iterm.getInst().getName()}/"
                              f"{iterm.getMTerm().getName()} has no wire node")
         pins.append((iterm, inside[0]))
-    return resistors, lengths, pins
+    return resistors, lengths, areas, pins
 
 
 # ------------------------------------------------------------------------------
@@ -117,6 +158,10 @@ def wire_tree(net):
 with open(spef_in) as stream:
     text = stream.read()
 head, _, body = text.partition("*NAME_MAP")
+unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(PF|FF)\b", head, re.M)
+if unit is None:
+    raise SystemExit(f"{spef_in}: no *C_UNIT in PF or FF")
+pf_to_unit = (1.0 if unit.group(2) == "PF" else 1000.0) / float(unit.group(1))
 name_map = {}
 map_end = body.find("\n\n*")
 for line in body[:map_end].splitlines():
@@ -137,13 +182,16 @@ for net in block.getNets():
 sections = re.split(r"(?m)^(?=\*D_NET )", body[map_end:])
 output = [head, "*NAME_MAP", body[:map_end]]
 changed = 0
+added_total = 0.0
 for section in sections:
     if not section.startswith("*D_NET "):
         output.append(section)
         continue
     key, total = section.split()[1:3]
     if key in rebuilt:
-        net, resistors, lengths, pins = rebuilt[key]
+        net, resistors, lengths, areas, pins = rebuilt[key]
+        added = sum(areas) * pf_to_unit
+        added_total += added
         nodes = {}
         for (a, b, _) in resistors:
             for node in (a, b):
@@ -151,7 +199,7 @@ for section in sections:
         for iterm, node in pins:
             nodes[node] = None
         pin_name = {}
-        lines = [f"*D_NET {key} {total}", "*CONN"]
+        lines = [f"*D_NET {key} {float(total) + added:.6g}", "*CONN"]
         for iterm, node in pins:
             inst_key = name_map.get(iterm.getInst().getName(),
                                     iterm.getInst().getName())
@@ -166,10 +214,10 @@ for section in sections:
                 nodes[node] = f"{key}:{len(nodes) + 1000}"
         wire_length = sum(lengths)
         caps = defaultdict(float)
-        for (a, b, _), length in zip(resistors, lengths):
+        for (a, b, _), length, area in zip(resistors, lengths, areas):
             share = float(total) * length / wire_length / 2 if wire_length else 0.0
-            caps[a] += share
-            caps[b] += share
+            caps[a] += share + area * pf_to_unit / 2
+            caps[b] += share + area * pf_to_unit / 2
         lines.append("*CAP")
         for index, (node, farads) in enumerate(caps.items(), 1):
             lines.append(f"{index} {nodes[node]} {farads:.6g}")
@@ -197,7 +245,9 @@ for section in sections:
 
 with open(spef_out, "w") as stream:
     stream.write("".join(output))
+bounds = ", ".join(f"{name} {value * 1000:.3f}" for name, value in AREA_BOUND.items())
+print(f"area capacitance bound (fF/um2): {bounds}")
 print(f"{changed} nets rebuilt with width-scaled resistance of {len(rebuilt)} with a "
-      f"non-default rule")
+      f"non-default rule, {added_total:.6g} {unit.group(1)} {unit.group(2)} of area capacitance added")
 if changed != len(rebuilt):
     raise SystemExit("some nets with a non-default rule have no section in the SPEF")
