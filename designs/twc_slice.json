@@ -69,6 +69,7 @@
    "+test=envelope +seed=7",
    "+test=seams +seed=8",
    "+test=slopes +seed=10",
+   "+test=band_reuse +seed=11",
    "+test=registers +seed=9",
    "+test=golden +case=basic"
   ]

@@ -1243,6 +1243,128 @@ module ohrid_twc_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Test: row slots of one band reused by the next frame
+    // ---------------------------------------------------------------------------
+
+    static task automatic run_strip_frame(input frame_config_t c, input strip_mesh_t strips [], input real disparity,
+                                          input string label, output model_stats_t stats);
+      build_strip_mesh(c, strips, disparity);
+      expect_frame(c, label, stats);
+      program_config(c);
+      start_frame(0);
+      wait_frame_done(label);
+    endtask
+
+    // Prints a lane's pair at a place in its queue, as carried and as modelled
+    static task automatic show_pair(input int lane, input int index);
+      expected_pair_t expected;
+      logic [63:0]    data;
+      int             seen;
+
+      expected = expected_pairs[lane][index];
+      seen = 0;
+      forever begin
+        @(negedge clk_core);
+        if (axis_tvalid === 1'b1 && axis_tready === 1'b1 && axis_tkeep[8*lane] === 1'b1) begin
+          if (seen == index)
+            break;
+          seen++;
+        end
+      end
+      data = axis_tdata[64*lane +: 64];
+      $display("lane %0d band %0d row %0d x %0d: L %08h R %08h, model L %08h R %08h", lane, expected.band,
+               expected.row, expected.column, data[31:0], data[63:32], expected.data[31:0], expected.data[63:32]);
+    endtask
+
+    static function automatic strip_mesh_t climbing_strip(int strip);
+      return make_strip_mesh(6.0 + STRIP_WIDTH * (strip % NUM_SLICES), 0.5, 1.0, 25.0 / 95.0);
+    endfunction
+
+    static task automatic test_band_reuse();
+      frame_config_t c;
+      strip_mesh_t   strips [];
+      model_stats_t  stats;
+      int            last_slice;
+      int            strip_count;
+      real           scale;
+      real           disparity;
+      real           u_start;
+      real           v_start;
+      real           v_end;
+
+      fabric_settings(8, 30, 10, 90, 1);
+      display_settings(90, 1, 10, 100);
+      power_on_reset();
+      last_slice = NUM_SLICES - 1;
+
+      // Two bands, in each of which the first strip climbs from row 0 to row
+      // 26 and the others stay on row 0. The last slice finishes band 0 long
+      // before the band's last beat, which is its own piece of row 26, and
+      // sits out band 1.
+      c.layer_width  = STRIP_WIDTH * NUM_SLICES + 64;
+      c.layer_height = 64;
+      c.layer_pitch  = 32'(4 * c.layer_width);
+      c.layer_base   = 32'h0100_0000;
+      c.mesh_base    = 32'h0800_0000;
+      c.num_strips   = NUM_SLICES + 1;
+      c.out_rows     = 1;
+      strips = new[c.num_strips];
+      for (int strip = 0; strip < c.num_strips; strip++) begin
+        strips[strip] = climbing_strip(strip);
+        if (strip % NUM_SLICES != 0) begin
+          strips[strip].v_origin = -5.0;
+          strips[strip].dv_dx    = 0.0;
+        end
+      end
+      run_strip_frame(c, strips, 1.0, "one climbing strip per band", stats);
+      if (stats.rows_fetched != 54)
+        fail($sformatf("the first frame fetches %0d rows instead of rows 0 to 26 in each band", stats.rows_fetched));
+
+      // One band of the first band's epoch from another layer, every strip
+      // climbing. Pairs 94 and 95 of each strip read row 26, which the last
+      // slice must not take from the previous frame.
+      c.layer_base = 32'h0200_0000;
+      c.num_strips = NUM_SLICES;
+      strips = new[c.num_strips];
+      for (int strip = 0; strip < c.num_strips; strip++)
+        strips[strip] = climbing_strip(strip);
+      build_strip_mesh(c, strips, 1.0);
+      expect_frame(c, "every strip climbing, same epoch", stats);
+      fork
+        show_pair(last_slice, 94);
+      join_none
+      program_config(c);
+      start_frame(0);
+      wait_frame_done("every strip climbing, same epoch");
+
+      // Random frames back to back, each with slices out of its last band.
+      // Each strip either reaches source row 15 or stays on rows 0 to 10. A
+      // slice that ends a band early and sits out the last band then often
+      // needs the band's last row in the next frame's first band, which has
+      // the same epoch.
+      for (int frame = 0; frame < 8 && !stop_requested(); frame++) begin
+        scale       = random_real(0.85, 1.1);
+        disparity   = random_real(0.0, 6.0);
+        strip_count = NUM_SLICES * random_range(1, 2) + random_range(1, NUM_SLICES - 1);
+        c = make_config(int'(STRIP_WIDTH * scale * strip_count) + 48, random_range(16, 64), strip_count,
+                        random_range(1, 3), random_range(0, 2));
+        strips = new[strip_count];
+        for (int strip = 0; strip < strip_count; strip++) begin
+          u_start = 8.0 + STRIP_WIDTH * scale * strip + random_real(-2.0, 2.0);
+          v_start = random_real(0.0, 9.9);
+          v_end   = random_percent(50) ? random_real(14.1, 14.9) : random_real(0.0, 9.9);
+          if (random_percent(50))
+            strips[strip] = make_strip_mesh(u_start, v_start, scale, (v_end - v_start) / 95.0);
+          else
+            strips[strip] = make_strip_mesh(u_start, v_end, scale, (v_start - v_end) / 95.0);
+        end
+        run_strip_frame(c, strips, disparity, $sformatf("random %0d", frame), stats);
+        if (stats.overflow_rows != 0 || stats.row_clamped != 0 || stats.column_clamped != 0)
+          fail($sformatf("random frame %0d leaves the window envelope", frame));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Test: register file
     // ---------------------------------------------------------------------------
 
@@ -1627,6 +1749,7 @@ module ohrid_twc_tb;
       "apb_reset":    limit = 100000.0;
       "golden":       limit = 200000.0;
       "seams":        limit = 150000.0;
+      "band_reuse":   limit = 200000.0;
       "registers":    limit = 150000.0;
       default:        limit = 300000.0;
     endcase
@@ -1650,6 +1773,7 @@ module ohrid_twc_tb;
       "r_stall":      bench::test_r_stall();
       "envelope":     bench::test_envelope();
       "slopes":       bench::test_slopes();
+      "band_reuse":   bench::test_band_reuse();
       "seams":        bench::test_seams();
       "registers":    bench::test_registers();
       "golden":       bench::test_golden();

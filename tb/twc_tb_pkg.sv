@@ -72,6 +72,15 @@ package twc_tb_pkg;
     real dv_dy;
   } eye_mesh_t;
 
+  // Start and x increments of one strip, the same on every output row. The
+  // right eye starts disparity texels to the right of the left eye.
+  typedef struct {
+    real u_origin;
+    real v_origin;
+    real du_dx;
+    real dv_dx;
+  } strip_mesh_t;
+
   typedef struct {
     logic [63:0] data;
     logic        first;
@@ -376,6 +385,38 @@ package twc_tb_pkg;
           record[115:96]  = to_slope(eyes[eye].dv_dx, 0);
           record[147:128] = to_slope(0.0, 0);
           record[179:160] = to_slope(eyes[eye].dv_dy, 0);
+          mesh_table[(m * c.num_strips + strip) * 2 + eye] = record;
+        end
+      end
+    end
+  endfunction
+
+  function automatic strip_mesh_t make_strip_mesh(real u_origin, real v_origin, real du_dx, real dv_dx);
+    strip_mesh_t m;
+    m.u_origin = u_origin;
+    m.v_origin = v_origin;
+    m.du_dx    = du_dx;
+    m.dv_dx    = dv_dx;
+    return m;
+  endfunction
+
+  function automatic void build_strip_mesh(frame_config_t c, strip_mesh_t strips [], real disparity);
+    int   mesh_rows;
+    logic [255:0] record;
+
+    mesh_rows = (c.out_rows + 15) / 16;
+    mesh_table = new[mesh_rows * c.num_strips * 2];
+    for (int m = 0; m < mesh_rows; m++) begin
+      for (int strip = 0; strip < c.num_strips; strip++) begin
+        for (int eye = 0; eye < 2; eye++) begin
+          for (int k = 0; k < 8; k++)
+            record[32*k +: 32] = random32();
+          record[29:0]    = to_position(strips[strip].u_origin + eye * disparity);
+          record[61:32]   = to_position(strips[strip].v_origin);
+          record[83:64]   = to_slope(strips[strip].du_dx, 0);
+          record[115:96]  = to_slope(strips[strip].dv_dx, 0);
+          record[147:128] = to_slope(0.0, 0);
+          record[179:160] = to_slope(0.0, 0);
           mesh_table[(m * c.num_strips + strip) * 2 + eye] = record;
         end
       end
