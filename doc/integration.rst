@@ -14,9 +14,9 @@ Ohrid-TWC Integration Notes
 Ohrid-TWC is delivered as one hard block, ohrid_twc, with NUM_SLICES hardened
 twc_slice partitions inside. The chip holds one instance. It sits beside the
 display clock generator with its southwest corner, under the fabric with its
-north edge, and against the display pipe with its east edge. The die is planned
-at 547 by 283 um with six slices (an estimate until placement). Ports,
-registers and reset behaviour are given in the Ohrid-TWC Interface.
+north edge, and against the display pipe with its east edge. The die is 636.9
+by 323.7 um with six slices. Ports, registers and reset behaviour are given in
+the Ohrid-TWC Interface.
 
 
 2 Clocks and resets
@@ -58,13 +58,13 @@ arrival, measured from the clk_core pin, at every corner. The block's port
 delays (400 ps for AXI4, 320 ps for the stream, minimum 0) are referenced to
 that arrival, and they hold in silicon only if the neighbours meet it.
 
-The arrival is about 550 ps at SS in the clock budget of the Ohrid-TWC
-Specification, section 19 (an estimate). The measured value
-for each corner is given in the closure note and in the timing model of each
-revision. Any difference between a neighbour's clock arrival and that value
-must be taken from the external budgets of 400 ps and 320 ps, for setup and for
-hold. The timing model of the block includes the clock insertion, so chip
-timing with the neighbours' real clock trees checks the requirement.
+The measured arrival of the routed top is listed for each corner in the
+Ohrid-TWC Specification, section 19, and the closure note and the timing model
+of each revision give it for that revision. Any difference between a
+neighbour's clock arrival and that value must be taken from the external
+budgets of 400 ps and 320 ps, for setup and for hold. The timing model of the
+block includes the clock insertion, so chip timing with the neighbours' real
+clock trees checks the requirement.
 
 
 4 AXI4 read port
@@ -76,6 +76,11 @@ ARQOS, ARREGION) are not ports. The interconnect must drive ARSIZE as 32 bytes
 and ARBURST as INCR, and it sets the others as the chip's memory map needs. The
 fabric must return the reads of one ID in order. The block reads with rready
 always high, so it never backpressures the R channel.
+
+The fetch engine keeps at most 32 pieces outstanding, which covers up to
+64 clk_core cycles of read latency. The throughput target assumes that the
+fabric answers within that. The rate at longer latencies is given in the
+Ohrid-TWC Specification, section 13.1.
 
 At scale 1.25 and the target of 0.6 pairs per cycle per slice, the block reads
 about 0.84 beats per cycle, or 30 GB/s, and up to one beat per cycle when it
@@ -119,20 +124,23 @@ static drop, 2.5% of the 3% per rail, depends on it. Each SRAM is counted at
 8 Effect of NUM_SLICES
 ======================
 
-NUM_SLICES is planned at 6 and may be set within 6 to 8 after the first
-synthesis. The following table lists what it changes at the chip boundary.
+NUM_SLICES ranges from 6 to 8 and is 6 by default. The following table lists
+what it changes at the chip boundary.
 
 =========================  ====================================================
 Item                       Effect of N slices
 =========================  ====================================================
-die width                  about 87 um per slice plus 35 um of west column and
-                           east band (547 um at N = 6, estimate)
+die width                  about 92 um per slice and 10 um per channel between
+                           slices, plus 35 um of west column and east band
+                           (636.9 um at N = 6)
 scan_in, scan_out          4N + 5 bits
 stream lanes               lanes N and above never valid, axis_tkeep 0
 mesh read                  2N beats for a full band
 R-channel load             grows with N, about 17.75 beats per slice per source
                            row
-throughput                 N times the pairs of one slice
+throughput                 N times the pairs of one slice, while the R
+                           channel keeps up (Ohrid-TWC Specification,
+                           section 13.2)
 power                      8 SRAMs, 24 mW of them, per slice
 =========================  ====================================================
 

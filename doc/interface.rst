@@ -16,9 +16,9 @@ read master and sends pixel pairs for both eyes over a 512-bit AXI4-Stream to
 the display pipe. Firmware configures it and starts each frame through an APB3
 register file, and the block signals completed frames and errors on one
 interrupt. The core interfaces run on clk_core and the APB interface and
-interrupt on clk_apb, which is asynchronous to clk_core. NUM_SLICES (N below,
-6 by default, 1 to 8) is the only parameter of the top. The function behind the
-ports is given in the Ohrid-TWC Specification.
+interrupt on clk_apb, which is asynchronous to clk_core. NUM_SLICES (N below)
+is the only parameter of the top. It ranges from 6 to 8 and is 6 by default.
+The function behind the ports is given in the Ohrid-TWC Specification.
 
 
 2 Top ports
@@ -147,6 +147,9 @@ and the result is undefined.
 A beat with axi_rresp other than OKAY is used as returned, and it sets the
 BUS_ERROR event (section 7). The frame goes on.
 
+FRAME_DONE can be set while fill reads of the frame are still owed. Their beats
+are taken and dropped, and a BUS_ERROR on them is set after FRAME_DONE.
+
 
 5 AXI4-Stream
 =============
@@ -168,8 +171,9 @@ axis_tuser[8+i]             last pair of the slice in the band (x = 95 of the
 axis_tvalid is high when at least one lane carries a pair. A beat does not
 change while axis_tvalid is high and axis_tready low. When the beat is accepted,
 every lane that carries a pair has delivered it, and a lane that had no pair in
-the beat waits for the next one. The data of a lane with axis_tkeep low is
-undefined. There is no tlast, tstrb, tid or tdest.
+the beat waits for the next one. The axis_tdata bits of a lane with axis_tkeep
+low are undefined, and its axis_tuser bits are 0. There is no tlast, tstrb, tid
+or tdest.
 
 Each lane delivers its pairs in order, with none dropped or repeated. In band
 b, lane i carries strip b * N + i, strip row by strip row from y = 0, each from
@@ -238,9 +242,12 @@ starts may give any pixels or not complete. A core reset recovers from it.
 --------------------------
 
 A write of 1 to CTRL.START is accepted when STATUS.BUSY and
-STATUS.START_PENDING are 0 and the register file sees the core out of reset.
-Otherwise it is ignored and leaves every register unchanged, so firmware reads
-STATUS after a START to learn whether it was taken.
+STATUS.START_PENDING are 0, the register file sees the core out of reset and,
+after an APB reset, STATUS again shows the core's BUSY and FRAME_COUNT
+(section 9.6). Any other START is ignored and leaves every register unchanged,
+so firmware reads STATUS after a START to learn whether it was taken. Until the
+core's status has crossed after an APB reset, BUSY reads 0 even while a frame
+runs.
 
 An accepted START takes a snapshot of LAYER_BASE, LAYER_PITCH, LAYER_SIZE,
 MESH_BASE and OUTPUT_SIZE and carries it to the core. The core keeps no
@@ -250,9 +257,16 @@ time, and affects only the next frame.
 
 From the accepted START until the frame is done, every read of STATUS returns
 START_PENDING = 1 or BUSY = 1, or both. START_PENDING clears when the core has
-taken the snapshot, and BUSY is 1 from then on. When the frame is done, BUSY
-falls, FRAME_COUNT increments and IRQ_STATUS.FRAME_DONE is set in the same
-clk_apb cycle, so no read sees one of these changes without the others.
+taken the snapshot, and BUSY is 1 from then on. The core takes the snapshot
+only once every read of the previous frame has been answered, so a START soon
+after FRAME_DONE keeps START_PENDING at 1 for the fabric's remaining latency.
+When the frame is done, BUSY falls, FRAME_COUNT increments and
+IRQ_STATUS.FRAME_DONE is set in the same clk_apb cycle, so no read sees one of
+these changes without the others.
+
+FRAME_DONE with BUSY and FRAME_COUNT, and BUS_ERROR, reach the registers at
+most 8 clk_apb cycles after the beat that causes them, and START_PENDING clears
+at most 8 clk_apb cycles after the core takes the snapshot.
 
 
 7 Interrupt
@@ -266,9 +280,13 @@ It is low while the APB side is in reset. The events are listed below.
 Event        Bit  Set when
 ===========  ===  ==============================================================
 FRAME_DONE   0    the stream has carried the last pair of a frame
-BUS_ERROR    1    a beat of either ID returns with axi_rresp other than OKAY
+BUS_ERROR    1    a beat of either ID returns with axi_rresp other than OKAY,
+                  also a beat owed after FRAME_DONE (section 4.2)
 CORE_RESET   2    the APB side, itself out of reset, sees the core in reset
 ===========  ===  ==============================================================
+
+FRAME_DONE and BUS_ERROR reach IRQ_STATUS within the time given in
+section 6.3.
 
 Bit 3 of IRQ_STATUS and IRQ_ENABLE reads 0 in the base revision and is kept for
 ECO B.
@@ -316,6 +334,14 @@ allowed, and a checker must accept all of them.
      - Ignored.
    * - START while START_PENDING is 1, during the crossing of an earlier START
      - Ignored.
+   * - START after FRAME_DONE while fill reads of the finished frame are still
+       owed
+     - Accepted. START_PENDING stays 1 until every read of the finished frame
+       has been answered, and the core then takes the snapshot.
+   * - START held across the release of rst_apb_n alone, or issued after it
+       before STATUS again shows the core's BUSY and FRAME_COUNT
+     - Ignored, with the core idle or a frame running. START_PENDING stays 0
+       and no read is issued for it (section 9.6).
    * - START while the core is in reset, or before the register file sees it
        out of reset
      - Ignored. The register file sees the core out of reset at most
@@ -397,10 +423,10 @@ without being written again.
 -------------------
 
 An APB reset returns every register to its reset value and holds apb_pready
-and irq low. Events that arrive during the reset are lost. The core finishes a
-running frame with its snapshot, and the stream goes on. The handshakes on both
-sides return to idle. At most 8 clk_apb cycles after the APB port enable sets,
-STATUS again shows the core's BUSY and FRAME_COUNT.
+and irq low. Events that arrive before the APB port enable sets again are
+lost. The core finishes a running frame with its snapshot, and the stream goes
+on. The handshakes on both sides return to idle. At most 8 clk_apb cycles after
+the APB port enable sets, STATUS again shows the core's BUSY and FRAME_COUNT.
 
 9.5 Both resets together
 ------------------------
@@ -413,8 +439,9 @@ and the core idle. CORE_RESET may read 1 after the release (section 8).
 
 An APB transfer whose access phase is pending when the APB port enable sets
 completes in that cycle, with pready high. A read returns the reset value, and
-a write takes effect. A START in the first transfer after an APB reset alone is
-accepted when the core is idle.
+a write takes effect. After an APB reset alone, a START is ignored until STATUS
+again shows the core's BUSY and FRAME_COUNT, at most 8 clk_apb cycles after the
+APB port enable sets.
 
 After a core reset, a START is accepted once the register file sees the core
 out of reset, at most 5 clk_apb cycles after rst_core_n rises, and a START

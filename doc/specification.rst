@@ -58,9 +58,8 @@ Static IR drop             at most 3% per rail
 
 The block has two levels. The top, ohrid_twc, holds four units and NUM_SLICES
 instances of the slice, twc_slice (u_slice_0 to u_slice_5), which is hardened
-once and placed NUM_SLICES times. The slice takes no parameters. NUM_SLICES is set
-within 6 to 8 after the first synthesis to come nearest 166,000 placed cells,
-and the floorplan follows it.
+once and placed NUM_SLICES times. The slice takes no parameters. NUM_SLICES
+ranges from 6 to 8 and is 6 by default, and the floorplan follows it.
 
 The units of the top are listed below.
 
@@ -390,15 +389,17 @@ slot that is not filled, after reset or while the R channel stalls.
 After the last fill beat of a band, and before any read of the next band is
 issued, the fetch engine sends a band end marker: one fill-bus cycle with
 fill_band_end set and fill_select high for every active slice of the band. It
-writes nothing. A slice switches from the strip_end row of a band to the next
-band's first packet only after it has received the marker of its current band,
-and the valid bits of all its slots clear at that switch. Beats of the band can
-still arrive after a slice has finished its last strip row, because Rhi is
-common to all slices, but none arrives after the marker, so no slot of the new
-band holds an old row. Without the marker a slice that finished early moved to
-the next band, its epoch changed, and the fetch gate held the rows that the
-other slices still needed (bench run envelope, a 5 degree roll over two bands).
-The epoch stays in every slot as a second guard.
+writes nothing. A slice acts on the marker only after every fill beat that
+arrived before it has been written. It switches from the strip_end row of a
+band to the next band's first packet only after it has acted on the marker of
+its current band, and the valid bits of all its slots clear at that switch.
+Beats of the band can still arrive after a slice has finished its last strip
+row, because Rhi is common to all slices, but none arrives after the marker and
+none is written after the slice acts on it, so no slot of the new band holds
+an old row. Without the marker a slice that finished early moved to the next
+band, its epoch changed, and the fetch gate held the rows that the other
+slices still needed (bench run envelope, a 5 degree roll over two bands). The
+epoch stays in every slot as a second guard.
 
 8.6 Window status and the strip-row switch
 ------------------------------------------
@@ -416,9 +417,9 @@ the new strip row needs may only be fetched after window_low_row has risen, so
 waiting would leave the slice and the fetch engine each waiting for the other.
 
 At the end of a band, when the last pair of the strip_end row has read the
-banks and the band end marker has arrived, all slot valid bits clear and
-window_busy falls. It stays set when a
-packet of the next band is switched to in the same cycle.
+banks and the slice has acted on the band end marker, all slot valid bits clear
+and window_busy falls. It stays set when a packet of the next band is switched
+to in the same cycle.
 
 
 9 Window envelope
@@ -667,9 +668,20 @@ them. A whole row of 16 beats sent to one slice back to back would stall an
 estimated 12 of its pairs per source row, because every pair that reads uses
 banks of both row parities.
 
-To keep the R channel busy the fetch engine must keep enough pieces outstanding
-to cover the read latency of the fabric, one piece for every two cycles of
-latency.
+The fetch engine keeps at most 32 pieces outstanding, which covers up to
+64 clk_core cycles of read latency, from a piece's AR handshake to its first
+R beat, at one piece for every two cycles. The throughput target assumes that
+the fabric answers within that. At a longer latency the R channel idles, and
+the workload run of the testbench (section 22) gives the rates of the slowest
+slice listed below.
+
+=============================  ====================================
+Read latency, clk_core cycles  Pairs per 1000 cycles, slowest slice
+=============================  ====================================
+64                             619
+100                            about 458
+160                            about 292
+=============================  ====================================
 
 13.2 Read load
 --------------
@@ -696,6 +708,30 @@ Scale  Source rows  R beats,      R beats,      Bound, pairs  R channel
 =====  ===========  ============  ============  ============  ============
 
 At the worst residues the bound is 0.883 at scale 1 and 0.707 at scale 1.25.
+
+With N slices an output row takes N * (17.75s + 0.125) beats on average,
+17.75s for each slice's window and 0.125 for its two mesh beats every
+16 output rows, and the bound is 96 pairs divided by that. At the workload's
+scale of 39/32 one slice takes 17.75 * 39/32 + 0.125 = 21.76 beats per output
+row, and 22.06 at the worst residues. The bounds for six to eight slices, in
+pairs per cycle per slice, are given in the following table.
+
+======  =============  =============  =============  =============
+Slices  R beats per    Bound at       Bound at       Bound at
+        output row at  39/32, mean    39/32, worst   1.25, mean
+        39/32, mean
+======  =============  =============  =============  =============
+6       130.5          0.735          0.725          0.717
+7       152.3          0.630          0.622          0.615
+8       174.1          0.552          0.544          0.538
+======  =============  =============  =============  =============
+
+Each slice fetches its whole window, so the load on the R channel grows in
+proportion to N. With seven slices the mean bound stays above the target of
+0.6 pairs per cycle up to scale 1.28, and with eight only up to scale 1.12, so
+with eight slices the R channel holds a slice below the target at the
+workload's scale.
+
 Fetching the union of all slices once would take about 74.8 beats per output
 row at scale 1 and 115.8 at scale 1.25 with a disparity of 8, so the rotation
 reads about 43% more at scale 1 and 16% more at scale 1.25. At scale 1.25 and
@@ -708,7 +744,8 @@ offset of half a texel, and counts each lane's pairs from output row 16 on,
 after the window has filled. A display band has thousands of output rows, so
 its window fill (about 2,000 cycles with six slices) is paid once per band and
 is left out of the sustained rate. The run also prints the rate over the whole
-band.
+band. The whole-band rate counts each lane's pairs from its first pair to its
+last.
 
 
 14 Clocks and clock domains
@@ -735,10 +772,17 @@ The core keeps no configuration between frames. Every START carries a complete
 snapshot of the configuration registers, so after a core-only reset the
 registers read what the next frame will use.
 
-The snapshot stays stable for at least one clk_apb cycle (10 ns) after its
-request rises, even when the APB side is reset, while the core takes it within
-three clk_core cycles (2.7 ns) of the request. A reset of the APB side during a
-crossing therefore lets the core take either the whole snapshot or none of it.
+The core takes the snapshot within three clk_core cycles of the request once
+every read of the previous frame has been answered, and START_PENDING stays 1
+until then. The snapshot is held in clk_apb registers that have no reset and
+load only when a START is accepted. The next START is accepted only after the
+core has acknowledged the request, or after an APB reset that the core has
+seen through its synchronized level. The core takes no snapshot while it sees
+the APB side in reset, and the reset returns both ends of the handshake to
+idle, so the request of a START from before the reset is never taken once the
+core has seen the reset. A reset of the APB side during a crossing therefore
+lets the core take either the whole snapshot or none of it, however long the
+core waits for owed reads.
 
 
 15 Resets
@@ -973,8 +1017,8 @@ confirm the pitch, since the top's share of the drop depends on it.
 =============
 
 clk_core enters at the southwest corner and must reach the clock pin of the
-farthest slice about 740 um away, 250 um up the west column and 490 um east
-along the north band. The top builds its own trunk with a double-width rule, on
+farthest slice about 850 um away, 280 um up the west column and 570 um east
+along the north band. The top builds its own trunk 0.16 um wide (0.12 um on M5), on
 M7 up the west column and on M6 east along the north band, with balanced taps
 to each slice's clock pin at the centre of its north edge. The registers of the
 bands hang on the same trunk. Clock buffers are LVT, except the trunk's
@@ -996,13 +1040,28 @@ total                                        595 ps
 
 Skew across the hierarchy is held to 100 ps by balancing each slice's tap
 against the slice's own insertion from its Liberty view, and by balancing the
-top's registers to the same arrival. The mean register clock arrival, about 550
-ps at SS (an estimate), is the reference of the port delays (section 20.3).
-SRAM clock pins are balanced with the registers around them rather than as a
-macro group, about 30 ps ahead of the registers' mean, which meets most of the
-macro's 50 ps hold without buffers. A clock gate of the top whose registers
-span more than 150 um gets a copy for each tap point near them, so that no
-gated branch spans the die. clk_apb has its own small tree in the west column.
+top's registers to the same arrival. The mean register clock arrival is the
+reference of the port delays (section 20.3). SRAM clock pins are balanced with
+the registers around them rather than as a macro group, about 30 ps ahead of
+the registers' mean, which meets most of the macro's 50 ps hold without
+buffers. A clock gate of the top whose registers span more than 150 um gets a
+copy for each tap point near them, so that no gated branch spans the die.
+clk_apb has its own small tree in the west column.
+
+The measured mean register clock arrival of clk_core, from the clk_core pin,
+is listed below for each corner. The sign-off extraction gives the trunk the
+resistance of a minimum-width wire, so the arrival is also given with the
+trunk's resistance scaled by its drawn width.
+
+======  ====================  ============  ============================
+Corner  Extraction            Mean arrival  Run
+======  ====================  ============  ============================
+SS      sign-off              632.5 ps      V17, on the routed top N15
+SS      trunk scaled          532.4 ps      TW8P, on the routed top N15
+TT      sign-off or scaled    not recorded
+FF      sign-off              429.4 ps      V6, on the routed top N5
+FF      trunk scaled          328.3 ps      PS1, on the routed top N7
+======  ====================  ============  ============================
 
 
 20 Timing budgets
@@ -1042,13 +1101,14 @@ scan\_        shift  3 ns                    the clock of the chain
 20.3 Reference arrival of clk_core
 ----------------------------------
 
-The clock reaches the registers about 550 ps after the clk_core pin. Referenced
-to the pin, an AXI output would need 550 ps of insertion and 400 ps outside the
-block, 950 ps before any clock-to-output or wire delay, against 888 - 27 =
-861 ps. The port delays are therefore referenced to the mean register clock
-arrival of the block, and the constraints give the external clock that latency
-at each corner, 550 ps at SS in the budget until the clock tree report replaces
-it.
+The clock reaches the registers more than 500 ps after the clk_core pin at SS
+(section 19). Referenced to the pin, an AXI output would need that insertion
+and 400 ps outside the block, more than 900 ps before any clock-to-output or
+wire delay, against 888 - 27 = 861 ps. The port delays are therefore
+referenced to the mean register clock arrival of the block. Once the clock tree
+is built, the constraints reference them to the clock pin of the register whose
+arrival stays nearest that mean at every corner, and before that to the ideal
+clock.
 
 This holds only if the registers of the fabric and the display pipe that face
 these ports are clocked at the same arrival. Chip integration must provide that
@@ -1081,11 +1141,11 @@ clock gates, 5% OCV and uncertainty in.
 21.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit c7e884d (the slice's modules unchanged since
-072a346). Both levels have since been placed, given their clock trees and
-routed from it, and the base revision of the hand-off is built from it. A later
-change to rtl/ must name the report line, review finding or failing test that
-calls for it. The two ECOs below are the planned exceptions.
+The RTL is frozen at commit c7e884d. Both levels are placed, given their clock
+trees and routed from it with the changes listed below, and the base revision of
+the hand-off is built from the same. A later change to rtl/ must name the
+report line, review finding or failing test that calls for it. The two ECOs
+below are the planned exceptions.
 
 The changes made after the freeze are listed in the table below.
 
@@ -1097,6 +1157,10 @@ ohrid_twc  frame_done is registered once between the output       clock tree of 
            and IRQ_STATUS.FRAME_DONE change one clk_core cycle    u_frame_control.frame_count, seven BUFx16f
            later                                                  repeaters across the die; -227.7 ps at global
                                                                   route (run G3)
+twc_slice  the fill buffer passes the band end marker on to the   testbench run band_reuse: a slice that sat out
+           row table and the strip control only once every beat   a band kept a slot of the previous frame
+           that arrived before it is in the bank write stage      valid, and pairs were filtered from the old
+                                                                  layer's row
 =========  =====================================================  ==============================================
 
 21.2 ECOs

@@ -223,7 +223,8 @@ Open, each with its figure in `signoff/pending`:
   runs them, and the RTL bench starts every run from a reset;
 - the workload's throughput is met only in the sustained window (from
   output row 16 of a band on); over a whole 160-row band, window fill
-  included, the slowest slice gives 596;
+  included, the slowest slice gives 596, counting each lane's pairs from its
+  first pair to its last;
 - no built top comes from the flow at the README's commit: the scan
   stage's fix of `9f92e46` changes the top's instance order, so N15 (the
   figures above) and L1 both come from the flow before it, and the top is
