@@ -671,17 +671,21 @@ banks of both row parities.
 The fetch engine keeps at most 32 pieces outstanding, which covers up to
 64 clk_core cycles of read latency, from a piece's AR handshake to its first
 R beat, at one piece for every two cycles. The throughput target assumes that
-the fabric answers within that. At a longer latency the R channel idles, and
-the workload run of the testbench (section 22) gives the rates of the slowest
-slice listed below.
+the fabric answers within that. At a longer latency the R channel idles. The
+workload run of the testbench (section 22) with a fixed read latency
+(+read_latency) gives the rates of the slowest slice listed below (run M2).
 
-=============================  ====================================
-Read latency, clk_core cycles  Pairs per 1000 cycles, slowest slice
-=============================  ====================================
-64                             619
-100                            about 458
-160                            about 292
-=============================  ====================================
+=============================  ==============================  ==========
+Read latency, clk_core cycles  Pairs per 1000 cycles, from     Whole band
+                               output row 16
+=============================  ==============================  ==========
+32 to 48 (the workload run)    619                             596
+64                             619                             593
+80                             552                             526
+100                            450                             429
+160                            287                             275
+=============================  ==============================  ==========
+
 
 13.2 Read load
 --------------

@@ -671,8 +671,16 @@ module ohrid_twc_tb;
       longint        window;
       longint        band_rate;
       longint        band_slowest;
+      int            latency_min;
+      int            latency_max;
 
-      fabric_settings(32, 48, 0, 100, 0);
+      // A fixed read latency in clk_core cycles may be given with
+      // +read_latency=N to measure the rate beyond the outstanding limit.
+      latency_min = 32;
+      latency_max = 48;
+      if ($value$plusargs("read_latency=%d", latency_min))
+        latency_max = latency_min;
+      fabric_settings(latency_min, latency_max, 0, 100, 0);
       display_settings(99, 0, 0, 0);
       power_on_reset();
       apb_write(REG_IRQ_ENABLE, 32'h7);
