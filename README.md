@@ -11,8 +11,18 @@ fetch engine on a 256-bit AXI4 read master and the output collector on a
 
 ![Routed ohrid_twc (run N15, 636.9 x 323.7 um): six slices in a row, the north band with mesh setup, fetch engine and the slice-port strip, the output collector in the east band](runs/ohrid_twc_route.png)
 
-**Status: the slice is signed off; the top is not, and what keeps it open
-is signoff's extraction of the clock trunk.** The slice passes its whole
+**Status at this commit: the slice RTL changed at `08eb06d` (the band end
+marker now passes the fill buffer in order with the beats, bench run
+`band_reuse`), and run L2, one `make signoff` of that commit from a clean
+checkout, is building both levels again (`runs/l2_band_marker.rst`). Its
+slice misses one item of the whole sign-off run W9: clock slew 98.2 ps at
+TT at 4 of 5,110 register clock pins against 60 ps, listed in
+`signoff/pending`; every other check passes (setup +5.0 ps, hold +1.2 ps,
+IR 0.471%). The figures below, of the slice before the change (W7) and of
+the top N15, are those of the layout before the change.**
+
+Before the change: the slice was signed off; the top was not, and what kept it open
+was signoff's extraction of the clock trunk. The slice passes its whole
 sign-off run: `SIGNOFF PASS twc_slice`, 28 checks, setup +5.1 ps and hold
 +4.1 ps (run W7, on the closure E4 and the threshold swaps X1, with the
 bench's slopes run of B5). The top has a closure stage on its routed
