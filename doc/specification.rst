@@ -1053,19 +1053,20 @@ copy for each tap point near them, so that no gated branch spans the die.
 clk_apb has its own small tree in the west column.
 
 The measured mean register clock arrival of clk_core, from the clk_core pin,
-is listed below for each corner. The sign-off extraction gives the trunk the
-resistance of a minimum-width wire, so the arrival is also given with the
-trunk's resistance scaled by its drawn width.
+is listed below for each corner of the routed top L2T. The sign-off
+extraction gives the trunk the resistance and capacitance of a minimum-width
+wire, so the arrival is also given with the trunk's resistance at its drawn
+width and its capacitance at an upper bound for that width (the stand-in of
+the flow), at SS over every register and SRAM clock pin.
 
-======  ====================  ============  ============================
-Corner  Extraction            Mean arrival  Run
-======  ====================  ============  ============================
-SS      sign-off              632.5 ps      V17, on the routed top N15
-SS      trunk scaled          532.4 ps      TW8P, on the routed top N15
-TT      sign-off or scaled    not recorded
-FF      sign-off              429.4 ps      V6, on the routed top N5
-FF      trunk scaled          328.3 ps      PS1, on the routed top N7
-======  ====================  ============  ============================
+======  ===========  ============  ===========
+Corner  Extraction   Mean arrival  Run
+======  ===========  ============  ===========
+SS      sign-off     634.8 ps      V19
+TT      sign-off     503.0 ps      V19
+FF      sign-off     434.4 ps      V19
+SS      stand-in     600.6 ps      TW9
+======  ===========  ============  ===========
 
 
 20 Timing budgets

@@ -192,3 +192,160 @@ markers at 80% of its first pass) and was stopped, as the closure's note on
 runs E2 and E3 describes for an incremental route. The split belongs in the
 tree stage, before routing, and is not made: the miss stands in
 ``signoff/pending``.
+
+The top
+-------
+
+The top's closure repaired against the rebuilt trunk parasitics, now with
+the capacitance bound: the trunk's ten nets took 143 fF more
+(``7_3_closure_trunk.log``: "0.14339 1 PF of area capacitance added").
+Its own lines (``7_3_closure.log``), before and after the repair::
+
+   Setup at slow         WNS   -59.2 ps  TNS    -759.5 ps
+   Hold  at fast         WNS   -28.3 ps  TNS    -701.9 ps
+   ...
+   Setup at slow         WNS    -0.0 ps  TNS      -0.0 ps
+   Hold  at slow         WNS     4.8 ps  TNS       0.0 ps
+   Hold  at fast         WNS   -25.9 ps  TNS    -157.1 ps
+   Detailed route violations: 3 after 4813 s
+
+On N15's closure (same flow, capacitance kept at the minimum width) hold at
+FF was met before the swaps. The route repair that follows (``make
+top-fix``, 7_3_fix) took the 483 nets at the three faults and stopped four
+times on a scan-enable pin without an access point, each time on another
+flip-flop, freeing 234, 152 and 545 more nets; after the fourth the stage
+ends with an error, as written, and the make's top stopped there (22 min)::
+
+   [ERROR DRT-1231] Pin g_slice\[1\].u_fill_repeater/data_out\[175\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_slice\[1\].u_pair_repeater/data_out\[24\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_fetch_engine/g_tag\[12\].entry\[7\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_mesh_setup/start_v_4\[9\]$_DFF_P_/SE does not have access point
+   make signoff 21514.64 s 23181044 kB
+
+So the make ended after 5 h 59 min with the four-state check passed, the
+slice's sign-off run as W9 (clocks) and the top without a finished
+database; the top's sign-off run, the scan shift check, the hierarchy checks
+and the trunk-width stand-in did not run.
+
+L2T: the swaps and the finish were then run on the closure's database with
+its three faults, by hand (``make top-finish TOP_ECO_FROM=7_3_closure``),
+so that the top could be judged on the new layout; the default path does not
+produce this database.
+
+L2T's swap stage, on the stand-in's parasitics, before and after
+(``7_4_eco_before_summary.txt``, ``7_4_eco.log``)::
+
+   Setup at slow         WNS   -32.1 ps  TNS    -543.1 ps
+   Hold  at fast         WNS   -17.7 ps  TNS     -72.5 ps
+   Setup swaps: 49; endpoints not mended: 0
+   Hold swaps: 106; endpoints not mended: 25
+     hold left {u_output_collector/g_lane[1].u_fifo.read_pointer[0]$_SDFFE_PN0P_/D} -7.9
+
+Its finish on the kit's extraction reads setup -26.1 ps at SS and hold
+-72.2 ps at FF (N15: -73.8 and -105.0 ps).
+
+V19: the top's sign-off run
+---------------------------
+
+V19 is the top's whole sign-off run on L2T at eight checks at a time, in the
+clone (so the lock was not compared), with the pending list of ``acaac4f``,
+whose rows still named N15's figures::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing wa
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 88 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  bench        16 of 16 items passed, 114 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  placement    4 of 4 items passed, 152 s
+   PASS  crossings    9 of 9 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 177 s
+   PASS  grid         7 of 7 items passed, 513 s
+   FAIL  macros       6 of 7 items passed, 812 s
+   PASS  parasitics   3 of 3 items passed, 952 s
+   PASS  electrical   13 of 13 items passed, 953 s
+   OPEN  slack        31 of 36 items passed, 960 s
+   PASS  corners      11 of 11 items passed, 961 s
+   PASS  gatesim      24 of 24 items passed, 994 s
+   PASS  rtl          7 of 7 items passed, 1018 s
+   PASS  power        4 of 4 items passed, 1037 s
+   PASS  mutants      2 of 2 items passed, 1254 s
+   FAIL  lvs          6 of 7 items passed, 1302 s
+   PASS  exceptions   3 of 3 items passed, 1561 s
+   PASS  constrained  19 of 19 items passed, 1562 s
+   OPEN  clocks       13 of 16 items passed, 1562 s
+   PASS  sdc          21 of 21 items passed, 1563 s
+   PASS  ir           2 of 2 items passed, 1951 s
+   FAIL  routing      3 of 5 items passed, 2494 s
+   fail setup/func/SS: -0.02605 ns (at least 0), g_slice[5].u_slice/coord_ready to u_mesh_setup/g_serializer[5].u_serializer.index[3]$_SDFFE_PP0P_/D; 11 of 26974 endpoints miss
+   fail hold/func/TT: -0.038049 ns (at least 0), axis_tready to u_output_collector/g_lane[1].u_fifo.read_pointer[0]$_SDFFE_PN0P_/D; 38 of 26836 endpoints miss
+   fail hold/func/FF: -0.072078 ns (at least 0), axis_tready to u_output_collector/g_lane[5].u_fifo.read_pointer[0]$_SDFFE_PN0P_/D; 122 of 26836 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.092367 ns (at most 0.0444), u_axi_port_enable.enable$_DFF_PN0_/CLK at 0.5424, mean 0.6348; 145 of 806 port registers over
+   fail port_skew/func/TT/clk_core: 0.11644 ns (at most 0.0444), ... at 0.3865, mean 0.503; 487 of 806 port registers over
+   fail port_skew/func/FF/clk_core: 0.13235 ns (at most 0.0444), ... at 0.3021, mean 0.4344; 487 of 806 port registers over
+   fail lef/twc_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+   fail shorts: 1 shorts: VDD to net15151 to u_mesh_setup/_03477_ to u_mesh_setup/_03616_
+   fail rules/Short/M3: 3 in build/signoff_top/routing/violations.txt: VDD and net15151 at 202.473 315.360 um, ...
+
+TW9: the stand-in with the capacitance bound
+--------------------------------------------
+
+TW9 is ``make check-trunk-width`` on V19's database and parasitics and the
+slice run of L2 (``FLAT_JOBS=2``, beside V19). The rebuild added 143 fF to
+the trunk's ten nets at each corner::
+
+   area capacitance bound (fF/um2): M2 1.844, M3 2.177, M4 1.601, M5 1.501, M6 0.878, M7 0.645
+   10 nets rebuilt with width-scaled resistance of 10 with a non-default rule, 0.143077 1 PF of area capacitance added
+
+The clock tree and flat timing (``clock_tree.log``, ``flat_timing_*.log``)::
+
+   clk_core    42843     526.1     600.6     649.8     123.7
+   clock_tree: FAIL clk_core insertion 649.8 ps, clk_core skew 123.7 ps (insertion at most 595, skew at most 100)
+   RESULT func SS setup 0.6 0.0 0 0.6
+   RESULT func TT hold 10.0 0.0 0 15.4
+   RESULT func FF hold -1.8 -2.5 2 4.2
+   flat_timing: FAIL 2 checks below 0 ps slack: hold func FF -1.8 ps, hold shift FF -1.8 ps
+
+==================================================  ===================  ===================  ===================
+Figure                                              TW8 on N15           TW9 on L2T           Limit
+                                                    (capacitance at      (capacitance
+                                                    minimum width)       bounded)
+==================================================  ===================  ===================  ===================
+Insertion at SS, every register and SRAM pin        477.4 to 570.1 ps    526.1 to 649.8 ps    595 ps
+Skew at SS                                          92.6 ps              123.7 ps             100 ps
+Flat setup, func, SS                                +2.3 ps              +0.6 ps              0
+Flat hold, func, SS / TT / FF                       +9.2/+4.0/+2.8       +12.7/+10.0/-1.8     0
+Port skew at SS                                     30.5 ps (TW8P)       52.6 ps              44.4 ps
+==================================================  ===================  ===================  ===================
+
+With the capacitance bound the trunk no longer meets insertion and skew, and
+flat timing across both levels misses hold at FF by 1.8 ps (the swap
+stage's own session on the top alone reads -7.9 ps on the output
+collector's lane FIFOs).
+These are misses of the design, and ``signoff/pending`` lists them as such.
+The setup miss on signoff's parasitics (-26.1 ps) is met on the stand-in and
+stays a ``tool:`` row, keyed now by its item (setup/func/SS), as every row
+of the top is.
+On the same parasitics at SS one port register of clk_core lies 52.6 ps
+before the top's mean of 608.9 ps (``port_skew_SS.log``)::
+
+   clk_core        806     556.3     608.9     637.4      44.4      1
+   port_skew: FAIL 1 clk_core registers over 44.4 ps from their mean at SS
+
+What did not run or was not read
+================================
+
+- The route repair's failure ended L2's top, so the make's scan shift
+  check, hierarchy checks (flat timing, clock tree, SLVT share, utilization
+  and channels, IR of the levels on signoff's parasitics) and its own
+  trunk-width part did not run; TW9 ran the stand-in by hand.
+- V19's drc check and the project-level checks after it, and TW9's port
+  skew sessions at TT and FF, had not ended when this record was written.
+- L2T is not what ``make`` produces: the default path runs the route repair
+  before the swaps. The repair's attempts and the slice tree's split are the
+  next work, each needing the level routed again.
+- The slice split tried after routing is not in the tree; it is described
+  above.
