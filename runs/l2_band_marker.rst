@@ -343,7 +343,8 @@ What did not run or was not read
   and channels, IR of the levels on signoff's parasitics) and its own
   trunk-width part did not run; TW9 ran the stand-in by hand.
 - V19's drc check and the project-level checks after it, and TW9's port
-  skew sessions at TT and FF, had not ended when this record was written.
+  skew sessions at TT and FF, were stopped unfinished to land the work
+  at 7 h 17 min into the session; they are not judged.
 - L2T is not what ``make`` produces: the default path runs the route repair
   before the swaps. The repair's attempts and the slice tree's split are the
   next work, each needing the level routed again.

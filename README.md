@@ -18,8 +18,8 @@ band end marker now passes the fill buffer in order with the beats, so that
 no beat of a band is written after the slice acts on its end (bench run
 `band_reuse`, which fails on the RTL before). Both levels were then built
 from a clean checkout in one `make signoff` (run L2,
-`runs/l2_band_marker.rst`). The figures below come from L2 unless a row says
-otherwise; the flow, constraints, RTL and checks at the README's commit equal
+`runs/l2_band_marker.rst`). The figures below come from L2, a build of commit
+`08eb06d`, unless a row says otherwise; the flow, constraints, RTL and checks at the README's commit equal
 L2's.
 
 - The slice passes every check of its whole sign-off run but one (W9, on
@@ -39,8 +39,8 @@ L2's.
   (routing, LVS), and the slice's abstract in the top's database differs
   from its final LEF in the implant layers (macros). Bench, equivalence, gate
   simulation, mutants, coverage, crossings, electrical limits, grid, IR and
-  power pass. Its drc check and the project-level checks after it had not
-  ended at this commit.
+  power pass. Its drc check and the project-level checks after it were
+  stopped unfinished to land, so they are not judged.
 - The project's stand-in for signoff's extraction of the 0.16 um clock trunk
   (`make check-trunk-width`) now gives the trunk its drawn width's resistance
   and an upper bound of its capacitance at that width (0.878 fF/um2 on M6,
@@ -65,7 +65,7 @@ The following table lists each target with its latest figure and the run that ma
 | Setup and hold, top, routed and extracted | 0 ps | on signoff's parasitics setup -26.1 ps at SS (11 endpoints, slice 5's coord_ready into the mesh setup unit's serializer); hold -72.1 ps at FF and -38.0 ps at TT (122 and 38 endpoints, axis_tready into the output collector's lane FIFOs), the same in shift mode, met at SS. On the stand-in's parasitics the swap stage leaves hold -7.9 ps at FF on the same FIFOs | V19, L2T |
 | Flat timing across the hierarchy | 0 ps | on the stand-in's parasitics hold -1.8 ps at FF at 2 endpoints in func and shift, missed; setup +0.6 ps at SS (the configuration crossing into slice 5), hold +12.7 ps at SS and +10.0 ps at TT. On signoff's own parasitics not run on L2 | TW9 |
 | Clock insertion / skew across the hierarchy | 595 ps / 100 ps | on the stand-in (trunk at its drawn width's resistance and bounded capacitance) 526.1 to 649.8 ps, skew 123.7 ps at SS, missed; the top's taps reach the slices at 291.2 to 328.6 ps, and each slice spreads its registers over 85.2 ps | TW9 |
-| Port skew | 5% of the period (44.4 ps) | on signoff's parasitics 92.4, 116.4 and 132.4 ps at SS, TT and FF, missed; on the stand-in's 52.6 ps at SS (1 of 806 port registers over, the earliest at 556.3 ps against the top's mean of 608.9 ps), missed; at TT and FF the stand-in's sessions had not ended at this commit | V19, TW9 |
+| Port skew | 5% of the period (44.4 ps) | on signoff's parasitics 92.4, 116.4 and 132.4 ps at SS, TT and FF, missed; on the stand-in's 52.6 ps at SS (1 of 806 port registers over, the earliest at 556.3 ps against the top's mean of 608.9 ps), missed; at TT and FF the stand-in's sessions were stopped unfinished to land | V19, TW9 |
 | Conflict-check stage reserve for ECO A (slice) | 80 ps | 91.4 ps | L2S |
 | Sustained throughput, slowest slice | 600 pairs/kcycle | 619 (596 over a whole 160-row band); 619 up to 64 cycles of read latency | W9, M2 |
 | Latency, stepper to stream | 11 cycles | 11 cycles by design; RTL assertions hold in every bench run | B3 |
