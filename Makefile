@@ -55,7 +55,7 @@ define slice_stage
 endef
 
 .PHONY: ci slice-interface slice-views slice-flowcheck slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check \
-	slice-cts slice-groute slice-route slice-closure slice-eco slice-finish slice-clean slice-early-views
+	slice-cts slice-groute slice-route slice-closure slice-clock slice-eco slice-finish slice-clean slice-early-views
 
 slice-synth:     $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
@@ -110,13 +110,18 @@ $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_1_global_route.odb
 # Closure on the routed slice: scan enable buffered by area, the last setup
 # and hold misses repaired, and the touched nets routed again.
 slice-closure: $(SLICE_DIR)/7_3_closure.odb
+slice-clock:   $(SLICE_DIR)/7_3_clock.odb
 slice-eco:     $(SLICE_DIR)/7_4_eco.odb
 
 $(SLICE_DIR)/7_3_closure.odb: $(SLICE_DIR)/7_route.odb $(SLICE_SCRIPTS)/slice_closure.tcl
 	$(call slice_stage,7_3_closure,slice_closure.tcl,,$(SLICE_CLOSE_THREADS))
 
+# Clock leaves over the clock slew limit split, and their nets routed again
+$(SLICE_DIR)/7_3_clock.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_clock.tcl
+	$(call slice_stage,7_3_clock,slice_clock.tcl,,$(SLICE_CLOSE_THREADS))
+
 # Threshold swaps for the last few setup and hold misses, with no new wiring
-$(SLICE_DIR)/7_4_eco.odb: $(SLICE_DIR)/7_3_closure.odb $(SLICE_SCRIPTS)/slice_eco.tcl
+$(SLICE_DIR)/7_4_eco.odb: $(SLICE_DIR)/7_3_clock.odb $(SLICE_SCRIPTS)/slice_eco.tcl
 	$(call slice_stage,7_4_eco,slice_eco.tcl,,$(SLICE_CLOSE_THREADS))
 
 $(SLICE_DIR)/8_finish.odb: $(SLICE_DIR)/7_4_eco.odb $(SLICE_SCRIPTS)/slice_finish.tcl

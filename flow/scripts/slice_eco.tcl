@@ -9,7 +9,7 @@
 # kit's threshold flavours keeps a cell's footprint and pin shapes, so the
 # wiring and the parasitics stay as they are and only the GDS changes.
 
-set slice_input   7_3_closure.odb
+set slice_input   7_3_clock.odb
 # TT is loaded too: sign-off times hold at all three corners, and a swap for
 # setup made one scan hop 3.4 ps short at TT alone (run W4).
 set slice_corners {SS TT FF}
@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 foreach corner $slice_corners {
-  read_spef -corner $corner $slice_dir/7_3_closure.spef
+  read_spef -corner $corner $slice_dir/7_3_clock.spef
 }
 set ::clock_tree_built 1
 read_sdc $repo_root/constraints/twc_slice_func.sdc

@@ -28,4 +28,32 @@ if {$slice_stage ne "8_finish"} {
 write_timing_model -library_name twc_slice_$slice_corner $views_dir/twc_slice_$slice_corner.lib
 if {$slice_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/twc_slice.lef
+
+  # Each occupied layer's obstruction is widened to the whole outline, so that
+  # the early abstract and the final one are the same file. The top's
+  # database keeps the abstract that its floorplan read, and the bounding box
+  # of the occupied shapes moves as the slice is routed: run V19's macros
+  # check found the final LEF's obstructions 0.077 um nearer the west and
+  # south edges than those of the early abstract, on all twelve layers.
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set outline [format "RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set stream [open $views_dir/twc_slice.lef]
+  set lef [read $stream]
+  close $stream
+  set start [string first "\n  OBS\n" $lef]
+  set end   [string first "\n  END\n" $lef $start]
+  if {$start < 0 || $end < 0} {
+    error "no obstruction section in $views_dir/twc_slice.lef"
+  }
+  set obstructions [string range $lef $start $end]
+  set widened [regsub -all -line {RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s*;} $obstructions $outline]
+  if {[regexp -line {RECT|POLYGON} [regsub -all -line {RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s*;} $obstructions {}]]} {
+    error "an obstruction shape in $views_dir/twc_slice.lef that this script does not read"
+  }
+  set stream [open $views_dir/twc_slice.lef w]
+  puts -nonewline $stream "[string range $lef 0 [expr {$start - 1}]]$widened[string range $lef [expr {$end + 1}] end]"
+  close $stream
 }

@@ -147,7 +147,7 @@ Open, each with its figure in `signoff/pending` where signoff judges it:
 ## Using it
 
     make slice-place          # synthesis, floorplan, power grid, scan, placement of twc_slice
-    make slice-cts slice-early-views slice-route slice-closure slice-eco slice-finish slice-views
+    make slice-cts slice-early-views slice-route slice-closure slice-clock slice-eco slice-finish slice-views
     make top-place top-cts top-route top-closure top-fix top-eco top-finish   # ohrid_twc on the early, then the routed slice views
     make signoff              # both levels to GDS, both whole sign-off runs and the project's own checks
     make check-scan-shift check-four-state check-hierarchy check-trunk-width check-port-skew
