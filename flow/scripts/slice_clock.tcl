@@ -18,7 +18,9 @@
 # nets (see slice_closure.tcl).
 
 set slice_input   7_3_closure.odb
-set slice_corners {TT}
+# FF is loaded beside TT for the stage's summary, which names its scenes; a
+# register clock pin's slew_max is then the larger of the two, TT's.
+set slice_corners {TT FF}
 source [file join [file dirname [info script]] slice_load.tcl]
 
 set block [ord::get_db_block]
@@ -36,8 +38,10 @@ proc marker_count {file} {
 }
 
 proc read_timing {spef} {
-  global repo_root
-  read_spef $spef
+  global repo_root slice_corners
+  foreach corner $slice_corners {
+    read_spef -corner $corner $spef
+  }
   set ::clock_tree_built 1
   read_sdc $repo_root/constraints/twc_slice_func.sdc
   set_propagated_clock [all_clocks]
