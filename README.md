@@ -182,8 +182,8 @@ stand-in, the scan shift check and the four-state simulation.
 route) is not in the default path; it ran as run Y1 with the flow scripts of
 `165f434` and `5ee8cbe`. The same script repairs the closure route's faults
 in `make top-fix`. `flow/trials/top_route_repair_fx.tcl`, outside the flow
-and CI, holds the repair variants of runs FX1 to FX3 (see its header), at
-the commit that adds it.
+and CI, holds the repair variants of runs FX1 to FX3 (see its header); it
+runs with the flow scripts of `f5f69f0`, the commit that adds it.
 
 The stages repeat their recorded results exactly only at the thread count
 that they ran at, which the makefiles pin: six threads for the slice up to
